@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/platform.tcl
-read_stage routed.odb
+read_stage eco.odb
 
 # views, written before extraction drops the router's patches
 write_def $out/final.def

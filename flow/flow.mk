@@ -76,6 +76,7 @@ export PDN_M6_OFFSET := 0.513
 export PDN_TOP_WIDTH := 1.6
 export PDN_TOP_PITCH := 21.6
 export PDN_UPPER_CUT_PITCH := 0.114
+export PDN_STACK_ROWS := 4
 
 # placement
 export SIGNAL_LAYERS := M2-M7
@@ -85,6 +86,7 @@ export CHANNEL_PLACEHOLDER := DECAPx10_ASAP7_75t_L
 export FANOUT_TREE_MIN := 64
 export FANOUT_CLUSTER := 20
 export FANOUT_BUFFER := BUFx12_ASAP7_75t_L
+export PORT_BUFFER := BUFx2_ASAP7_75t_L
 export SCAN_CORE_CHAINS := 8
 export SCAN_CLOCKS := clk hclk
 export SETUP_MARGIN := 0
@@ -108,6 +110,8 @@ export LEGALIZE_DISPLACEMENT := 60 30
 
 # routing and layout
 export ROUTE_ADJUSTMENT := 0.25
+export ECO_SLEW_MARGIN := 20
+export ECO_CAP_MARGIN := 20
 fill_cells := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS := $(addsuffix _ASAP7_75t_L,$(fill_cells)) $(addsuffix _ASAP7_75t_SL,$(fill_cells))
 export RC_RULES := $(KIT)/rcx_patterns.rules
@@ -115,7 +119,7 @@ export LAYER_MAP := $(KIT)/KLayout/asap7.lyt
 
 openroad_run = openroad -no_init -no_splash -exit -log $(FLOW_LOGS)/$(1).log flow/$(1).tcl
 
-.PHONY: synth floorplan pdn place cts route finish check-floorplan scan-shift clock-slew check-layout place-picture \
+.PHONY: synth floorplan pdn place cts route eco finish check-floorplan scan-shift clock-slew check-layout place-picture \
   flow-clean
 
 synth: $(FLOW_OUT)/synth.v
@@ -124,6 +128,7 @@ pdn: $(FLOW_OUT)/pdn.odb
 place: $(FLOW_OUT)/placed.odb
 cts: $(FLOW_OUT)/cts.odb
 route: $(FLOW_OUT)/routed.odb
+eco: $(FLOW_OUT)/eco.odb
 finish: $(FLOW_OUT)/final.gds
 
 $(FLOW_OUT)/synth.v: $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl
@@ -146,7 +151,10 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/placed.odb flow/cts.tcl
 $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/cts.odb flow/route.tcl
 	$(call openroad_run,route)
 
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/routed.odb flow/finish.tcl flow/gds.py
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/eco.tcl
+	$(call openroad_run,eco)
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/eco.odb flow/finish.tcl flow/gds.py
 	$(call openroad_run,finish)
 	klayout -zz -rd tech=$(LAYER_MAP) -rd layout_def=$(FLOW_OUT)/final.def -rd out=$@ \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" -rd gds="$(CELL_GDS)" -r flow/gds.py

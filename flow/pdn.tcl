@@ -26,8 +26,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The kit's default via arrays above M6 break the cut spacing rules, so the
-# cuts are spread to a wider pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(PDN_UPPER_CUT_PITCH)
+# cuts are spread to a wider pitch. A stack from M5 to an M8 strap leaves an
+# M6 pad as tall as its cut array, and M6 may be at most 640 nm tall, so the
+# array is cut to a few rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(PDN_UPPER_CUT_PITCH) -max_rows $::env(PDN_STACK_ROWS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_UPPER_CUT_PITCH)
 
 # macro supply pins on M4 meet the M5 straps

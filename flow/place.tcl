@@ -68,6 +68,7 @@ foreach {tie pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells */$tie] 0] library]]
   repair_tie_fanout $library/$tie/$pin
 }
+buffer_scan_ports $::env(PORT_BUFFER)
 write_db $out/place_global.odb
 
 # buffer trees on high-fanout nets

@@ -242,3 +242,41 @@ proc leaf_order {band} {
   }
   return $order
 }
+
+# Stitching joins each scan port straight to its chain's end flop, past the
+# port buffers, so every scan port without one gets a buffer beside its pin.
+proc buffer_scan_ports {buffer_cell} {
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+      continue
+    }
+    set net [$port getNet]
+    set iterms [$net getITerms]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / $micron}] \
+      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / $micron}]]
+    set base [string map {"\[" _ "\]" ""} $name]
+    if {[$port getIoType] eq "INPUT"} {
+      if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        continue
+      }
+      insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location $location \
+        -buffer_name ${base}_port_buffer -net_name ${base}_port
+    } else {
+      set driver ""
+      foreach iterm $iterms {
+        if {[$iterm isOutputSignal]} {
+          set driver [[[$iterm getInst] getMaster] getName]
+        }
+      }
+      if {[llength $iterms] == 1 && [string match BUF* $driver]} {
+        continue
+      }
+      insert_buffer -buffer_cell $buffer_cell -net [$net getName] -load_pins [get_ports $name] -location $location \
+        -buffer_name ${base}_port_buffer -net_name ${base}_port
+    }
+  }
+}

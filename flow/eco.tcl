@@ -1,0 +1,71 @@
+set ::clock_tree_built 1
+source flow/platform.tcl
+read_stage routed.odb
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+
+# parasitics of the routed layout
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $out/routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/routed.spef
+}
+report_corner_slack routed
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/routed_electrical.txt
+
+# cells and positions before repair
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+set before [cell_states]
+
+# Repair on the extracted parasitics. The margins leave room for the nets
+# that the router lays anew after it.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
+  -sequence $::env(SETUP_REPAIR_MOVES)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+join_fence header_loop
+detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
+
+# The router keeps a net's old wires unless they are removed, so every net on
+# a new, resized or moved cell loses its wiring.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 601 "[dict size $touched] nets rerouted after repair"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# fill, then the router on the changed nets
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+write_db $out/eco.odb
