@@ -11,6 +11,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both reset pins released through every shift, since a
+# reset would clear the chains' contents. The pins stay timed in the
+# functional mode.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -34,16 +39,16 @@ set budget [expr {0.30 * $shift_period}]
 set core_scan_in {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
 set core_scan_out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
 
-# core clock: AXI4, register bus, micro-engine, core reset, test pins, chains 0 to 7
-set core_inputs [get_ports -filter "direction == input" [concat axi_* rb_* me_* rst_n test_mode scan_en $core_scan_in]]
+# core clock: AXI4, register bus, micro-engine, test pins, chains 0 to 7
+set core_inputs [get_ports -filter "direction == input" [concat axi_* rb_* me_* test_mode scan_en $core_scan_in]]
 set core_outputs [get_ports -filter "direction == output" [concat axi_* rb_* me_* $core_scan_out]]
 set_input_delay {*}$core -max $budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# fabric clock: AHB-Lite, fabric reset, chain 8
-set fabric_inputs [get_ports -filter "direction == input" {ahb_* hresetn scan_in[8]}]
+# fabric clock: AHB-Lite, chain 8
+set fabric_inputs [get_ports -filter "direction == input" {ahb_* scan_in[8]}]
 set fabric_outputs [get_ports -filter "direction == output" {ahb_* scan_out[8]}]
 set_input_delay {*}$fabric -max $budget $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs

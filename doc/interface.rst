@@ -30,7 +30,8 @@ port           dir   width meaning
 ============== ===== ===== ================================================
 
 The chains are stitched after synthesis. ``test_mode`` and ``scan_en`` must be
-0 in functional operation.
+0 in functional operation. During scan shift both are 1 and both resets are
+held released (1), since a reset would clear the chains' contents.
 
 AXI4 read master (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -224,8 +224,8 @@ Modes
 -----
 
 ``func`` runs both clocks at their own rates with ``scan_en`` and
-``test_mode`` at 0. ``shift`` holds both at 1 and drives both clock pins with
-the 100 MHz scan clock. In ``test_mode`` the reset synchronizers are bypassed
+``test_mode`` at 0. ``shift`` holds both at 1 and both resets released, and
+drives both clock pins with the 100 MHz scan clock. In ``test_mode`` the reset synchronizers are bypassed
 from the reset pins, and the clock gates are enabled by ``scan_en`` through
 their test pin.
 

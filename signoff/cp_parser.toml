@@ -67,6 +67,12 @@ from = ["core_reset.second_stage", "fabric_reset.second_stage"]
 reason = "each domain sees the other's reset through a two-flop synchronizer"
 
 [[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+         "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "every read starts on a 32-byte line and a burst has at most four beats (interface manual, AXI4 read master)"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ are served alike, so only bit 1 of HTRANS is decoded"
