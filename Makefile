@@ -1,5 +1,6 @@
 SIGNOFF_CONFIG := signoff/cp_parser.toml
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: all check bench early four-state signoff clean
 
@@ -23,7 +24,7 @@ four-state:
 # runs even when an earlier one fails, and the target fails if any did.
 signoff: $(FLOW_OUT)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow_out=$(FLOW_OUT) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow_out=$(FLOW_OUT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	for check in scan-shift clock-slew check-layout four-state; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

@@ -1,5 +1,11 @@
 set ::clock_tree_built 1
 source flow/platform.tcl
+
+# Extraction rewrites the wires that it reads and drops the router's patches,
+# after which the router found a million markers, so it runs in a process of
+# its own.
+exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) -log $out/logs/extract.log flow/extract.tcl \
+  >@ stdout 2>@ stderr
 read_stage routed.odb
 
 set block [ord::get_db_block]
@@ -7,9 +13,6 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
 
 # parasitics of the routed layout
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $out/routed.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/routed.spef
 }
@@ -35,7 +38,22 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_la
   -sequence $::env(SETUP_REPAIR_MOVES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 join_fence header_loop
+
+# Cells that repair left alone are locked while the new and resized ones are
+# legalized, so that their nets keep the router's wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # The router keeps a net's old wires unless they are removed, so every net on
 # a new, resized or moved cell loses its wiring.

@@ -151,7 +151,7 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/placed.odb flow/cts.tcl
 $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/cts.odb flow/route.tcl
 	$(call openroad_run,route)
 
-$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/eco.tcl
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/extract.tcl flow/eco.tcl
 	$(call openroad_run,eco)
 
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/eco.odb flow/finish.tcl flow/gds.py
