@@ -66,68 +66,29 @@ foreach net [$block getNets] {
   }
 }
 
-# Nets over the slew target have their loads split by location, with one
-# more buffer for each part. The tree builder clusters no sinks on a gated
-# net of under 200 registers, and such leaves span up to 140 um.
-proc clock_pin_name {iterm} {
-  return [string map {"\\\[" "\[" "\\\]" "\]"} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-}
-estimate_parasitics -placement
-set split_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+# Clock cells that the tree builder put inside the fence join it, or
+# legalization moves them out of it: the gated trees of the header loop
+# arrived 60 ps late so.
+set fence [$block findGroup header_loop]
+set fence_box [lindex [[$fence getRegion] getBoundaries] 0]
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
     continue
   }
-  set worst 0
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [sta::find_pin [clock_pin_name $iterm]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-      lassign [$iterm getAvgXY] placed x y
-      lappend loads [list $pin $x $y]
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
     }
   }
-  if {$worst > $::env(CLOCK_SLEW_TARGET) && [llength $loads] > 1} {
-    lappend split_nets [list [$net getName] $loads]
+  lassign [$inst getLocation] x y
+  if {$clock && $x >= [$fence_box xMin] && $x < [$fence_box xMax] && $y >= [$fence_box yMin] && $y < [$fence_box yMax]} {
+    $fence addInst $inst
+    incr joined
   }
 }
-set split_buffers 0
-foreach entry $split_nets {
-  lassign $entry name loads
-  set parts [expr {max(2, ([llength $loads] + $::env(CLOCK_SPLIT_SIZE) - 1) / $::env(CLOCK_SPLIT_SIZE))}]
-  set strips [expr {max(1, round(sqrt($parts)))}]
-  set per_strip [expr {([llength $loads] + $strips - 1) / $strips}]
-  set loads [lsort -integer -index 2 $loads]
-  set part 0
-  for {set first 0} {$first < [llength $loads]} {incr first $per_strip} {
-    set strip [lsort -integer -index 1 [lrange $loads $first [expr {$first + $per_strip - 1}]]]
-    set per_part [expr {max(1, ([llength $strip] * $strips + $parts - 1) / $parts)}]
-    for {set start 0} {$start < [llength $strip]} {incr start $per_part} {
-      set group [lrange $strip $start [expr {$start + $per_part - 1}]]
-      set pins {}
-      set x 0
-      set y 0
-      foreach load $group {
-        lappend pins [lindex $load 0]
-        incr x [lindex $load 1]
-        incr y [lindex $load 2]
-      }
-      set scale [expr {[llength $group] * double([$block getDbUnitsPerMicron])}]
-      insert_buffer -buffer_cell $::env(CTS_BUFFER) -net $name -load_pins $pins \
-        -buffer_name clksplit_${part}_ -net_name clknet_split_${part}_ \
-        -location [list [expr {$x / $scale}] [expr {$y / $scale}]]
-      incr part
-      incr split_buffers
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[string match clknet_split_* [$net getName]]} {
-    $net setSigType CLOCK
-  }
-}
-utl::info FLW 403 "[llength $split_nets] clock nets over $::env(CLOCK_SLEW_TARGET) ps split by $split_buffers buffers"
+utl::info FLW 404 "$joined clock cells joined the header_loop fence"
 
 # leaf drivers of the memories, beside the other leaves of their region
 proc is_leaf_driver {inst} {
@@ -224,6 +185,373 @@ foreach macro [concat {*}$pairs] {
   incr index
 }
 utl::info FLW 401 "$index memory leaf drivers beside [llength $leaves] register leaves"
+
+# clock slew repair
+proc clock_pin_name {iterm} {
+  return [string map {"\\\[" "\[" "\\\]" "\]"} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+proc clock_cell {inst} {
+  return [regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]
+}
+
+# the tree builder's dummy loads stay on their nets
+proc dummy_load {inst} {
+  if {![clock_cell $inst]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# loads by location in groups of at most the split size and span, seeded
+# far apart
+proc cluster_loads {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+    - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set count [expr {max(2, ([llength $loads] + $::env(CLOCK_SPLIT_SIZE) - 1) / $::env(CLOCK_SPLIT_SIZE),
+    int(ceil($span / $::env(CLOCK_SPLIT_SPAN))))}]
+  set count [expr {min($count, [llength $loads])}]
+  set centres [list [lrange [lindex $loads 0] 1 2]]
+  while {[llength $centres] < $count} {
+    set farthest ""
+    set best -1
+    foreach load $loads {
+      lassign $load pin x y
+      set nearest 1e18
+      foreach centre $centres {
+        set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+      }
+      if {$nearest > $best} {
+        set best $nearest
+        set farthest [list $x $y]
+      }
+    }
+    lappend centres $farthest
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach load $loads {
+      lassign $load pin x y
+      set index 0
+      set best 1e18
+      for {set i 0} {$i < $count} {incr i} {
+        set distance [expr {abs($x - [lindex $centres $i 0]) + abs($y - [lindex $centres $i 1])}]
+        if {$distance < $best} {
+          set best $distance
+          set index $i
+        }
+      }
+      lset groups $index [concat [lindex $groups $index] [list $load]]
+    }
+    set centres {}
+    set kept {}
+    foreach group $groups {
+      if {[llength $group] == 0} {
+        continue
+      }
+      set x 0
+      set y 0
+      foreach load $group {
+        incr x [lindex $load 1]
+        incr y [lindex $load 2]
+      }
+      lappend centres [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+      lappend kept $group
+    }
+    set count [llength $centres]
+  }
+  return [lmap group $kept centre $centres {list $centre $group}]
+}
+
+# A buffer whose loads lie far apart is cloned on its own input net, twice
+# at most, one clone for each group of loads, so that they keep the level of
+# the others: an extra buffer level on part of a tree cost 50 ps of skew.
+# Only a buffer fed by a buffer is cloned, as the clones load a clock gate or
+# the trunk beyond repair. Other drivers over the target are sized up. BUFx24
+# is left out: its slew at the same load is hardly better than that of
+# BUFx16f, at a larger input.
+proc clone_clock_driver {driver loads} {
+  set block [ord::get_db_block]
+  set input [[$driver findITerm A] getNet]
+  set first 1
+  dict incr ::clock_cloned [$driver getName]
+  set count [dict get $::clock_cloned [$driver getName]]
+  foreach entry [cluster_loads $loads] {
+    lassign $entry centre group
+    if {$first} {
+      $driver setLocation {*}$centre
+      set first 0
+      continue
+    }
+    set index [incr ::clock_clones]
+    set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_clone_$index]
+    dict set ::clock_cloned clkbuf_clone_$index $count
+    $clone setLocation {*}$centre
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect $input
+    set net [odb::dbNet_create $block clknet_clone_$index]
+    $net setSigType CLOCK
+    [$clone findITerm Y] connect $net
+    foreach load $group {
+      set iterm [lindex $load 3]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set group_name [$driver getGroup]
+    if {$group_name ne "NULL"} {
+      $group_name addInst $clone
+    }
+  }
+}
+
+# The trunk from a clock pin to the tree's roots is long, so it gets a
+# repeater halfway to its loads, which delays every register alike.
+proc insert_trunk_repeater {net driver loads} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$driver getLocation] x y
+  set load_x 0
+  set load_y 0
+  foreach load $loads {
+    incr load_x [lindex $load 1]
+    incr load_y [lindex $load 2]
+  }
+  set x [expr {($x + $load_x / [llength $loads]) / 2.0 / $micron}]
+  set y [expr {($y + $load_y / [llength $loads]) / 2.0 / $micron}]
+  set index [incr ::clock_clones]
+  insert_buffer -buffer_cell $::env(CTS_BUFFER) -net [$net getName] -buffer_name clock_trunk_repeater_$index \
+    -net_name [$net getName]_repeated -location [list $x $y]
+  foreach other [[ord::get_db_block] getNets] {
+    if {[string match *_trunk*_repeated* [$other getName]]} {
+      $other setSigType CLOCK
+    }
+  }
+}
+
+set ::clock_clones 0
+set ::clock_cloned [dict create]
+set ::clock_trunk_repeaters {}
+set larger_buffer [dict create BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+set larger_gate [dict create ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L]
+set micron [$block getDbUnitsPerMicron]
+detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
+for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
+  estimate_parasitics -placement
+  set repairs [dict create cloned 0 sized 0 repeated 0 left 0 waiting 0]
+  set over {}
+  set clones {}
+  set swaps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver "NULL"
+    set worst 0
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin [clock_pin_name $iterm]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      set inst [$iterm getInst]
+      if {[dummy_load $inst]} {
+        continue
+      }
+      if {[clock_cell $inst]} {
+        set leaf 0
+      }
+      lassign [$iterm getAvgXY] placed x y
+      lappend loads [list $pin $x $y $iterm]
+    }
+    if {$worst <= $::env(CLOCK_SLEW_TARGET) || $driver eq "NULL" || [llength $loads] == 0} {
+      continue
+    }
+    # A driver whose own input is over the target waits for its net's repair.
+    set driver_input [$driver findITerm A]
+    if {$driver_input eq "NULL"} {
+      set driver_input [$driver findITerm CLK]
+    }
+    if {$driver_input ne "NULL"
+        && [get_property [sta::find_pin [clock_pin_name $driver_input]] slew_max] > $::env(CLOCK_SLEW_TARGET)} {
+      dict incr repairs waiting
+      continue
+    }
+    lappend over [list $net $driver $loads $leaf]
+  }
+  foreach entry $over {
+    lassign $entry net driver loads leaf
+    set master [[$driver getMaster] getName]
+    lassign [$driver getLocation] driver_x driver_y
+    set reach 0
+    foreach load $loads {
+      set reach [expr {max($reach, abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y))}]
+    }
+    set input "NULL"
+    if {[$driver findITerm A] ne "NULL"} {
+      set input [[$driver findITerm A] getNet]
+    }
+    set parent_master ""
+    if {$input ne "NULL"} {
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set parent_master [[[$iterm getInst] getMaster] getName]
+        }
+      }
+    }
+    set port [lindex [split [$net getName] _] 0]
+    if {[string match *_trunk* [$net getName]] && $port ni $::clock_trunk_repeaters} {
+      lappend ::clock_trunk_repeaters $port
+      insert_trunk_repeater $net $driver $loads
+      dict incr repairs repeated
+    } elseif {[string match ICG* $master] && [dict exists $larger_gate $master]} {
+      lappend swaps [list $driver [dict get $larger_gate $master]]
+      dict incr repairs sized
+    } elseif {[llength $loads] > 1 && [string match BUF* $master] && [string match BUF* $parent_master]
+              && ($reach >= $::env(CLOCK_UPSIZE_REACH) * $micron || ![dict exists $larger_buffer $master])
+              && (![dict exists $::clock_cloned [$driver getName]] || [dict get $::clock_cloned [$driver getName]] < 2)
+              && ![string match *_trunk* [$net getName]]} {
+      lappend clones [list $driver $loads]
+      dict incr repairs cloned
+    } elseif {[dict exists $larger_buffer $master]} {
+      lappend swaps [list $driver [dict get $larger_buffer $master]]
+      dict incr repairs sized
+    } else {
+      dict incr repairs left
+      utl::warn FLW 405 "clock net [$net getName] over the slew target with no repair left"
+    }
+  }
+  # Direct edits follow the trunk buffers, and the estimate is renewed after
+  # them, or the estimator stops legalization and buffering (EST-0104).
+  foreach entry $swaps {
+    lassign $entry driver master
+    $driver swapMaster [$db findMaster $master]
+  }
+  foreach entry $clones {
+    clone_clock_driver {*}$entry
+  }
+  estimate_parasitics -placement
+  utl::info FLW 403 "clock slew pass $pass: [dict get $repairs cloned] drivers cloned,\
+ [dict get $repairs sized] sized up, [dict get $repairs repeated] trunk repeaters, [dict get $repairs waiting] waiting,\
+ [dict get $repairs left] left over"
+  detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
+  if {[dict get $repairs cloned] + [dict get $repairs sized] + [dict get $repairs repeated] == 0} {
+    break
+  }
+}
+
+# gated branches against the ungated tree
+proc tree_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [get_property [sta::find_pin [clock_pin_name $iterm]] arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $iterms])}]
+}
+
+# A gate whose registers are early by more than the tolerance gets a buffer
+# before its clock pin, a round at a time. One that is late by more than a
+# buffer level's delay takes its clock from the level above.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [clock_source [$inst findITerm CLK]] eq "clk"} {
+    lappend gates $inst
+  }
+}
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set ungated [mean_arrival [tree_sinks [[$block findBTerm clk] getNet]]]
+  set delayed 0
+  set raised {}
+  foreach gate $gates {
+    set offset [expr {[mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]]] - $ungated}]
+    set clock_net [[$gate findITerm CLK] getNet]
+    if {$offset < -$::env(CLOCK_BALANCE_TOLERANCE)} {
+      lassign [$gate getLocation] x y
+      set index [incr ::clock_clones]
+      insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [$clock_net getName] \
+        -load_pins [list [sta::find_pin [clock_pin_name [$gate findITerm CLK]]]] \
+        -buffer_name clkdelay_$index -net_name clknet_delay_$index -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+      incr delayed
+    } elseif {$offset > $::env(CLOCK_LEVEL_DELAY) && $round == 1} {
+      lappend raised $gate
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match clknet_delay_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  foreach gate $raised {
+    set clock_pin [$gate findITerm CLK]
+    set driver "NULL"
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+      set upper [[$driver findITerm A] getNet]
+      if {[llength [$upper getBTerms]] == 0 && ![string match *_trunk* [$upper getName]]} {
+        $clock_pin disconnect
+        $clock_pin connect $upper
+      }
+    }
+  }
+  utl::info FLW 406 "clock balance round $round: $delayed gates delayed, [llength $raised] raised a level"
+  if {$delayed + [llength $raised] == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
+
+# The tree stays where it was legalized: later legalization moved its
+# buffers up to 20 um and changed its arrivals by up to 60 ps.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[clock_cell [$iterm getInst]] && [[$iterm getInst] getPlacementStatus] eq "PLACED"} {
+      [$iterm getInst] setPlacementStatus FIRM
+    }
+  }
+}
 
 # port budgets from the built tree
 set ::clock_tree_built 1
