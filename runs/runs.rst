@@ -141,3 +141,47 @@ DRC counts stay empty until routing is reached.
      -
      -
      - r03_retiming.rst
+   * - 12
+     - 8a5b735
+     - 3
+     - placement (stopped)
+     - +1.8
+     - 0
+     - -6
+     -
+     -
+     -
+     - r05_frozen_rtl_pass.rst
+   * - 13
+     - 049d5bf
+     - 3 (run 09's route)
+     - ECO stage to its detailed routing (stopped)
+     - -161.5
+     -
+     - +10.0
+     -
+     -
+     -
+     - r05_frozen_rtl_pass.rst
+   * - 14
+     - 14faec2, ECO of 049d5bf
+     - 3
+     - detailed route (stopped in iteration 13)
+     - -185.1 at global route
+     - -17,796
+     - -7.2
+     - 0
+     - 1,407 (router, iteration 12)
+     - 18,052 at the tree
+     - r05_frozen_rtl_pass.rst
+   * - 15
+     - 0e1c011
+     - 3
+     - global route
+     - -139.4
+     - -1,280
+     - -2.7
+     - 0
+     -
+     -
+     - r05_frozen_rtl_pass.rst
