@@ -297,7 +297,9 @@ scan, ``test_mode``
 
 Rails run on M1 and M2, straps on M5 and M6 at a 5.4 um pitch over the
 macros too, and the block's supply pins are M8 and M9 straps at a 21.6 um
-pitch. M7 carries signals only. A row segment that no M5 strap of each supply
+pitch. M7 carries signals only, apart from the via stacks from M5 to the M8
+straps, whose arrays have four cut rows so that their M6 pads stay under the
+640 nm height limit of M6. A row segment that no M5 strap of each supply
 crosses is covered by a hard placement blockage. Signals route on M2 to M7.
 
 The clock tree is built from a buffer beside each clock pin into a trunk on a
