@@ -19,7 +19,9 @@ eliminate_dead_logic
 remove_buffers
 swap_scan_flops
 
-# core from the synthesized area with scan flops and macros
+# The outline is frozen at the die that the frozen RTL first took (54% of
+# the core at 1.4:1), so that fixes and the revision B ECO keep it. The
+# utilization that the netlist gives in it is logged.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,16 +33,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
-set core_height [expr {$core_area / $core_width}]
+lassign $::env(DIE_SIZE) die_width die_height
 set margin $::env(CORE_MARGIN)
-utl::info FLW 201 [format "cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
-  $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+utl::info FLW 201 [format "cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, %.1f%% used" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $::env(KIT)/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]

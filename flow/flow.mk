@@ -49,6 +49,7 @@ export FLOW_SDC ?= constraints/flow.sdc
 export CORE_UTILIZATION := 0.54
 export CORE_ASPECT := 1.4
 export CORE_MARGIN := 2
+export DIE_SIZE := 212.72 153.08
 export MACRO_HALO := 2
 export NORTH_STRIP := 14
 export QUEUE_CHANNEL := 12
