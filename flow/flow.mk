@@ -196,4 +196,32 @@ check-layout: $(FLOW_OUT)/final.gds
 flow-clean:
 	rm -rf $(FLOW_OUT)
 
+# hand-off views of the revision whose flow folder FLOW_OUT names
+export LIB_TYPICAL := $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT) \
+  $(kit_lib)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz $(MACRO_LIBERTY)
+export VIEWS_DIR ?= $(FLOW_OUT)/views
+views_run = openroad -no_init -no_splash -exit -log $(FLOW_LOGS)/views_$(1).log flow/views_$(2).tcl
+
+.PHONY: views pin-order
+
+# The views and pin orders read the final layout as it stands, so that the
+# finished folder of another revision is not rebuilt from this checkout.
+views:
+	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
+	cp $(FLOW_OUT)/final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
+	cp $(FLOW_OUT)/final.v $(VIEWS_DIR)/$(DESIGN_TOP).v
+	for corner in ss tt ff; do cp $(FLOW_OUT)/final.spef $(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.spef || exit 1; done
+	$(call views_run,abstract,abstract)
+	VIEW_MODE=func $(call views_run,sdc_func,sdc)
+	VIEW_MODE=shift $(call views_run,sdc_shift,sdc)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_DIR)/$(DESIGN_TOP)_model.sdc
+	VIEW_CORNER=ss VIEW_LIBERTY="$(LIB_SLOW)" $(call views_run,model_ss,model)
+	VIEW_CORNER=tt VIEW_LIBERTY="$(LIB_TYPICAL)" $(call views_run,model_tt,model)
+	VIEW_CORNER=ff VIEW_LIBERTY="$(LIB_FAST)" $(call views_run,model_ff,model)
+	$(call views_run,check,check)
+
+pin-order:
+	@mkdir -p $(FLOW_LOGS)
+	openroad -no_init -no_splash -exit -log $(FLOW_LOGS)/pin_order.log scripts/pin_order.tcl
+
 .DEFAULT_GOAL := $(flow_default_goal)
