@@ -4,6 +4,7 @@
     "rtl/cp_pkg.sv",
     "rtl/cp_sync.sv",
     "rtl/cp_reset_sync.sv",
+    "rtl/cp_reset_stage.sv",
     "rtl/cp_clock_gate.sv",
     "rtl/cp_sram_64x256.sv",
     "rtl/cp_sram_256x34.sv",

@@ -462,7 +462,7 @@ specification derives them.
 While ``rst_n`` is low, ``axi_arvalid``, ``axi_rready``, ``rb_valid`` and
 ``me_valid`` are 0 and no register-bus credit is counted. They reach these
 values at the first ``clk`` edge after ``rst_n`` falls, and the core leaves
-reset at the third rising edge of ``clk`` after ``rst_n`` rises. The AXI
+reset at the fourth rising edge of ``clk`` after ``rst_n`` rises. The AXI
 interconnect, the spine and the micro-engine are reset with the core, so no
 transfer is open on these ports across a core reset. After ``rst_n`` rises,
 every register holds its reset value, every context is disabled, and the

@@ -32,9 +32,9 @@ unit                clock  function
 ``cp_me_packer``    clk    256-bit beats, skid buffer on ``me_ready``
 =================== ====== =====================================================
 
-The memories, clock gates and synchronizers sit behind the wrappers
-``cp_sram_64x256``, ``cp_sram_256x34``, ``cp_clock_gate``, ``cp_sync`` and
-``cp_reset_sync``.
+The memories, clock gates, synchronizers and reset copies sit behind the
+wrappers ``cp_sram_64x256``, ``cp_sram_256x34``, ``cp_clock_gate``,
+``cp_sync``, ``cp_reset_sync`` and ``cp_reset_stage``.
 
 Fetching and queues
 -------------------
@@ -204,21 +204,80 @@ Clocks and resets
 
 ``clk`` runs at 850 MHz (1.176 ns) and ``hclk`` at 400 MHz (2.5 ns),
 asynchronous to each other. Each reset asserts asynchronously and is released
-through a two-flop reset synchronizer in its own domain. Every other flop uses
-a synchronous reset, because ASAP7 has no scan flop with an asynchronous
-reset. A synchronous reset needs clock edges, so the domain's reset is ORed
-into the enable of every functional clock gate.
+through a two-flop reset synchronizer in its own domain. Every other flop that
+has a reset uses a synchronous one, because ASAP7 has no scan flop with an
+asynchronous reset. A synchronous reset needs clock edges, so the domain's
+reset is ORed into the enable of every functional clock gate.
+
+The core synchronizer drives no core flop directly. Every unit that has
+synchronous resets registers the synchronizer output in a ``cp_reset_stage``
+flop of its own, which is placed among the flops that it resets. The fetcher
+has a further copy for each stream tracker and the header loop one for each
+window slot, so that no copy drives more than about 300 loads before
+buffering. The copies share their input, and synthesis is kept from merging
+them. The fabric reset drives only a few flops in ``cp_ahb_slave`` and has no
+copies. In ``test_mode`` the copies register the reset pin like any other
+input.
+
+Every copy is one flop deep, so all core units enter and leave reset on the
+same edge, and the signals between units need no gating. The copies add one
+``clk`` cycle to both edges of the core reset. The core flops are cleared
+from the second ``clk`` edge after ``rst_n`` falls, and the core runs from the
+fourth rising edge of ``clk`` after ``rst_n`` rises.
+
+The flops and gates at the ports also see the synchronizer output, so that
+no port presents or takes a transfer while the unit behind it is held:
+
+=============================== =============================================
+port                            hold during a core reset
+=============================== =============================================
+``axi_arvalid``, ``axi_rready`` ANDed with the synchronizer output
+``rb_valid``, ``rb_credit``     flops reset by the synchronizer output ANDed
+                                with the splitter's copy
+``me_`` outputs                 port register reset by the synchronizer
+                                output ANDed with the packer's copy
+register crossing               acknowledge and its state machine in
+                                ``cp_regs`` reset by the synchronizer output
+                                ANDed with the unit's copy
+``ahb_`` (``hclk``)             the slave sees the synchronizer output through
+                                a two-flop synchronizer and answers ERROR
+                                while the core is in reset
+=============================== =============================================
+
+These ports therefore stop by the first ``clk`` edge after ``rst_n`` falls,
+one edge before their units. At release the copies hold every flop behind a
+port at its reset value for one more edge, so the synchronizer output alone
+is enough there. The AHB-Lite slave raises a request no earlier than the
+third ``hclk`` edge after the synchronizer output rises, which is more than
+four ``clk`` cycles later, and ``cp_regs`` then takes the request through its
+own synchronizer. The registers block has left reset by then.
+The shadow read requests and the credit returns pass between units that
+share the reset edge.
+
+Registers that hold only data, addresses or operands have no reset. These
+are the AXI capture data and read address, the AXI error record, the window
+and staging data, the predicate operands, the saved skips and call
+arguments, the data of the micro-engine port, the register-bus addresses and
+data, the shadow write and read words, the error flags of the queue lines,
+and the crossing fields. Each is loaded under its own valid or enable before
+any control logic, port or parity check uses it. Valid bits, states,
+counters, pointers, credits, flags, the header information in the window
+and every register that software can read keep their reset.
 
 The minimum reset lengths follow from the synchronizer depths:
 
-* ``rst_n`` must be seen by the core's synchronous reset for long enough to
-  clear every pipeline: two cycles through its synchronizer and the longest
-  internal flush, and by the fabric domain through its two-flop synchronizer,
-  which takes up to three ``hclk`` cycles (7.5 ns, 6.4 core cycles). The
-  minimum is 16 ``clk`` cycles (18.8 ns), which covers both with margin.
+* ``rst_n`` must clear the core and be seen by the fabric domain. The
+  synchronizer output stays low until the second ``clk`` edge after ``rst_n``
+  rises and the copies until the third, so the core flops see their reset on
+  at least two edges after any pulse that clears the synchronizer. The fabric
+  sees the synchronizer output through its two-flop synchronizer, which takes
+  up to three ``hclk`` cycles (7.5 ns, 6.4 core cycles). The copies lengthen
+  neither term, and the minimum stays 16 ``clk`` cycles (18.8 ns), which
+  covers both with margin.
 * ``hresetn`` must reach the fabric flops through its synchronizer (two
   ``hclk`` cycles) and the core through a two-flop synchronizer (three core
-  cycles, 3.5 ns). The minimum is 4 ``hclk`` cycles (10 ns).
+  cycles, 3.5 ns). The copies do not delay the core's sampling of the fabric
+  reset, and the minimum stays 4 ``hclk`` cycles (10 ns).
 
 Modes
 -----

@@ -4,7 +4,7 @@ module cp_fetcher #(
   localparam int NUM_CONTEXTS = 1 + NUM_COMPUTE
 ) (
   input  logic                               clk,
-  input  logic                               rst_n,
+  input  logic                               core_rst_n,
   input  logic                               scan_en,
   output logic                               read_phase,
 
@@ -54,6 +54,15 @@ module cp_fetcher #(
 
   localparam logic [2:0] PREDICATE_ID = 3'd7;
 
+  // local copy of the core reset
+  logic rst_n;
+
+  cp_reset_stage reset_stage (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (rst_n)
+  );
+
   // queue phase: odd cycles read and take AXI beats, even cycles fill
   logic phase;
 
@@ -99,13 +108,15 @@ module cp_fetcher #(
       capture_id <= '0;
       capture_resp <= '0;
       capture_last <= 1'b0;
-      capture_data <= '0;
     end else begin
       capture_id <= axi_rid;
       capture_resp <= axi_rresp;
       capture_last <= axi_rlast;
-      capture_data <= axi_rdata;
     end
+  end
+
+  always_ff @(posedge capture_clock) begin
+    capture_data <= axi_rdata;
   end
 
   assign fill_data = capture_data;
@@ -156,6 +167,13 @@ module cp_fetcher #(
     logic starting;
     logic tracker_enable;
     logic tracker_clock;
+    logic tracker_rst_n;
+
+    cp_reset_stage reset_stage (
+      .clk       (clk),
+      .rst_n_in  (core_rst_n),
+      .rst_n_out (tracker_rst_n)
+    );
 
     assign starting = IS_BUFFER ? buffer_start[LEVEL] : 1'b0;
     assign ring_lines = 17'd1 << ring_size[RING];
@@ -193,7 +211,7 @@ module cp_fetcher #(
     // The candidate is registered and held off from its pick until a cycle
     // after its issue, so that a pick never sees a tracker that is changing.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!tracker_rst_n) begin
         next_lines <= '0;
         hold <= 1'b1;
       end else begin
@@ -244,7 +262,7 @@ module cp_fetcher #(
     assign wraps = !IS_BUFFER && lines_to_end[16:3] == '0 && lines_to_end[2:0] == selected_lines;
 
     always_ff @(posedge clk) begin
-      if (rst_n && issue_stream[s]) begin
+      if (tracker_rst_n && issue_stream[s]) begin
         assert (address_low <= 3'd4 && (IS_BUFFER || {14'd0, selected_lines} <= lines_to_end));
         assert (address_upper_next == line_address[34:2] + 33'd1);
       end
@@ -264,14 +282,14 @@ module cp_fetcher #(
     logic released;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!tracker_rst_n) begin
         released <= 1'b0;
       end else begin
         released <= queue_release[s] && !stream_flush[s];
       end
     end
 
-    assign tracker_enable = issue_due[s] || beat_for_stream[s] || stream_flush[s] || starting || released || !rst_n;
+    assign tracker_enable = issue_due[s] || beat_for_stream[s] || stream_flush[s] || starting || released || !tracker_rst_n;
 
     cp_clock_gate tracker_gate (
       .clk         (clk),
@@ -281,7 +299,7 @@ module cp_fetcher #(
     );
 
     always_ff @(posedge tracker_clock) begin
-      if (!rst_n) begin
+      if (!tracker_rst_n) begin
         fetch_index <= '0;
         line_address <= '0;
         buffer_lines_left <= '0;
@@ -431,14 +449,12 @@ module cp_fetcher #(
     if (!rst_n) begin
       selected <= '0;
       selected_lines <= '0;
-      selected_line <= '0;
       selected_id <= '0;
       last_issue <= '0;
     end else begin
       selected <= selected_next;
       if (pick_free) begin
         selected_lines <= pick_lines;
-        selected_line <= pick_line;
         selected_id <= pick_id;
       end
       if (pick_now != '0) begin
@@ -448,10 +464,15 @@ module cp_fetcher #(
   end
 
   always_ff @(posedge clk) begin
+    if (pick_free) begin
+      selected_line <= pick_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_arvalid <= 1'b0;
       axi_arid <= '0;
-      axi_araddr <= '0;
       axi_arlen <= '0;
     end else begin
       if (axi_arvalid && axi_arready) begin
@@ -460,14 +481,20 @@ module cp_fetcher #(
       if (issue_predicate) begin
         axi_arvalid <= 1'b1;
         axi_arid <= PREDICATE_ID;
-        axi_araddr <= {predicate_line, 5'd0};
         axi_arlen <= 8'd0;
       end else if (issue_slot && selected != '0) begin
         axi_arvalid <= issue_any;
         axi_arid <= selected_id;
-        axi_araddr <= {selected_line, 5'd0};
         axi_arlen <= {5'd0, selected_lines - 3'd1};
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_predicate) begin
+      axi_araddr <= {predicate_line, 5'd0};
+    end else if (issue_slot && selected != '0) begin
+      axi_araddr <= {selected_line, 5'd0};
     end
   end
 
@@ -487,42 +514,31 @@ module cp_fetcher #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_pending <= 1'b0;
-      error_id <= '0;
-      error_resp <= '0;
-      error_context <= '0;
-      error_base <= '0;
-      error_index <= '0;
+      axi_error_valid <= 1'b0;
     end else begin
       error_pending <= stream_error != '0 || (predicate_beat && capture_resp[1]);
-      error_id <= capture_id;
-      error_resp <= capture_resp;
-      error_context <= predicate_context;
-      error_base <= predicate_line;
-      error_index <= '0;
-      for (int s = 0; s < NUM_STREAMS; s++) begin
-        if (capture_id == 3'(s)) begin
-          error_context <= s < 3 ? 2'd0 : 2'(s - 2);
-          error_base <= stream_base[s];
-          error_index <= fill_index[s];
-        end
-      end
+      axi_error_valid <= error_pending;
     end
   end
 
+  // the fields are read only with the valid, so they need no reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      axi_error_valid <= 1'b0;
-      axi_error_id <= '0;
-      axi_error_resp <= '0;
-      axi_error_context <= '0;
-      axi_error_address <= '0;
-    end else begin
-      axi_error_valid <= error_pending;
-      axi_error_id <= error_id;
-      axi_error_resp <= error_resp;
-      axi_error_context <= error_context;
-      axi_error_address <= {error_base + {18'd0, error_index}, 5'd0};
+    error_id <= capture_id;
+    error_resp <= capture_resp;
+    error_context <= predicate_context;
+    error_base <= predicate_line;
+    error_index <= '0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      if (capture_id == 3'(s)) begin
+        error_context <= s < 3 ? 2'd0 : 2'(s - 2);
+        error_base <= stream_base[s];
+        error_index <= fill_index[s];
+      end
     end
+    axi_error_id <= error_id;
+    axi_error_resp <= error_resp;
+    axi_error_context <= error_context;
+    axi_error_address <= {error_base + {18'd0, error_index}, 5'd0};
   end
 
 endmodule

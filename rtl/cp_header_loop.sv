@@ -4,7 +4,7 @@ module cp_header_loop #(
   localparam int NUM_CONTEXTS = 1 + NUM_COMPUTE
 ) (
   input  logic                               clk,
-  input  logic                               rst_n,
+  input  logic                               core_rst_n,
   input  logic                               scan_en,
   input  logic                               read_phase,
   input  logic                               all_ones_filler,
@@ -77,6 +77,16 @@ module cp_header_loop #(
 );
 
   import cp_pkg::*;
+
+  // Local copy of the core reset for the loop, the staging register and the
+  // data selects. Each window slot has a copy of its own.
+  logic rst_n;
+
+  cp_reset_stage reset_stage (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (rst_n)
+  );
 
   // active stream
   logic [NUM_STREAMS-1:0] stream;
@@ -442,12 +452,17 @@ module cp_header_loop #(
 
   always_ff @(posedge stage_clock) begin
     if (!rst_n) begin
-      stage_data <= '0;
       stage_info <= '0;
     end else begin
-      stage_data <= capture_data;
       stage_info <= capture_info;
     end
+  end
+
+  // The window data has no reset, because it is read only where its slot is
+  // valid. The header information beside it keeps its reset, because the
+  // loop reads it in every cycle.
+  always_ff @(posedge stage_clock) begin
+    stage_data <= capture_data;
   end
 
   always_ff @(posedge clk) begin
@@ -495,6 +510,13 @@ module cp_header_loop #(
     logic slot_clock;
     logic from_stage;
     logic data_from_next;
+    logic slot_rst_n;
+
+    cp_reset_stage reset_stage (
+      .clk       (clk),
+      .rst_n_in  (core_rst_n),
+      .rst_n_out (slot_rst_n)
+    );
 
     // The valid slots always form a prefix, so a slot whose successor is
     // valid can only load by a shift, and an empty one only by a capture.
@@ -513,7 +535,7 @@ module cp_header_loop #(
 
     cp_clock_gate slot_gate (
       .clk         (clk),
-      .enable      (slot_load[i] || !rst_n),
+      .enable      (slot_load[i] || !slot_rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clock)
     );
@@ -522,18 +544,24 @@ module cp_header_loop #(
     header_info_t [7:0] info;
 
     always_ff @(posedge slot_clock) begin
-      if (!rst_n) begin
-        data <= '0;
+      if (!slot_rst_n) begin
         info <= '0;
       end else if (from_stage) begin
-        data <= stage_data;
         info <= stage_info;
       end else if (data_from_next) begin
-        data <= slot_data[(i+1)%3];
         info <= slot_info[(i+1)%3];
       end else begin
-        data <= capture_data;
         info <= capture_info;
+      end
+    end
+
+    always_ff @(posedge slot_clock) begin
+      if (from_stage) begin
+        data <= stage_data;
+      end else if (data_from_next) begin
+        data <= slot_data[(i+1)%3];
+      end else begin
+        data <= capture_data;
       end
     end
 
@@ -571,7 +599,7 @@ module cp_header_loop #(
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!slot_rst_n) begin
         slot_valid[i] <= 1'b0;
         slot_error[i] <= 1'b0;
         slot_age[i] <= '0;
@@ -588,7 +616,7 @@ module cp_header_loop #(
 
     if (i > 0) begin : empty
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!slot_rst_n) begin
           slot_empty[i] <= 1'b1;
         end else if (window_clear) begin
           slot_empty[i] <= 1'b1;

@@ -3,7 +3,7 @@ module cp_me_packer #(
   localparam int NUM_CONTEXTS = 1 + NUM_COMPUTE
 ) (
   input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                    core_rst_n,
   input  logic                    scan_en,
 
   input  logic                    beat_valid,
@@ -25,6 +25,20 @@ module cp_me_packer #(
   output logic                    me_abort,
   output logic [1:0]              me_ctx
 );
+
+  // Local copy of the core reset. The port register also takes the
+  // synchronizer output, so that me_valid falls at the first edge of a core
+  // reset, a cycle before the copy follows.
+  logic rst_n;
+  logic port_rst_n;
+
+  cp_reset_stage reset_stage (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (rst_n)
+  );
+
+  assign port_rst_n = rst_n && core_rst_n;
 
   logic [255:0] masked_data;
   logic skid_valid;
@@ -52,7 +66,7 @@ module cp_me_packer #(
   // output register, which drives the port
   cp_clock_gate output_gate (
     .clk         (clk),
-    .enable      (output_load || (me_valid && me_ready) || !rst_n),
+    .enable      (output_load || (me_valid && me_ready) || !port_rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );
@@ -60,9 +74,8 @@ module cp_me_packer #(
   // the port register holds through its clock gate, so that me_ready reaches
   // only the gate enable and the valid flop.
   always_ff @(posedge output_clock) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       me_valid <= 1'b0;
-      me_data <= '0;
       me_dwords <= '0;
       me_sop <= 1'b0;
       me_eop <= 1'b0;
@@ -71,14 +84,12 @@ module cp_me_packer #(
     end else begin
       me_valid <= skid_valid || beat_valid;
       if (skid_valid) begin
-        me_data <= skid_data;
         me_dwords <= skid_dwords;
         me_sop <= skid_sop;
         me_eop <= skid_eop;
         me_abort <= skid_abort;
         me_ctx <= skid_context;
       end else begin
-        me_data <= masked_data;
         me_dwords <= beat_dwords;
         me_sop <= beat_sop;
         me_eop <= beat_eop;
@@ -86,6 +97,11 @@ module cp_me_packer #(
         me_ctx <= beat_context;
       end
     end
+  end
+
+  // beat data has no reset, as it is read only with its valid
+  always_ff @(posedge output_clock) begin
+    me_data <= skid_valid ? skid_data : masked_data;
   end
 
   // skid register for a beat that arrives while the port stalls
@@ -120,20 +136,22 @@ module cp_me_packer #(
 
   always_ff @(posedge skid_clock) begin
     if (!rst_n) begin
-      skid_data <= '0;
       skid_dwords <= '0;
       skid_sop <= 1'b0;
       skid_eop <= 1'b0;
       skid_abort <= 1'b0;
       skid_context <= '0;
     end else begin
-      skid_data <= masked_data;
       skid_dwords <= beat_dwords;
       skid_sop <= beat_sop;
       skid_eop <= beat_eop;
       skid_abort <= beat_abort;
       skid_context <= beat_context;
     end
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= masked_data;
   end
 
   // The busy flags are registered from the next state of the output and

@@ -60,7 +60,8 @@ module cp_parser #(
   // chains are stitched after synthesis
   assign scan_out = '0;
 
-  // resets
+  // Resets. Every core unit registers its own copies of core_rst_n, so the
+  // units enter and leave reset one edge after the synchronizer output.
   logic core_rst_n;
   logic fabric_rst_n;
 
@@ -141,7 +142,7 @@ module cp_parser #(
 
   cp_regs #(.NUM_COMPUTE(NUM_COMPUTE)) regs (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .core_rst_n           (core_rst_n),
     .scan_en              (scan_en),
     .fabric_rst_n         (fabric_rst_n),
     .xreq                 (xreq),
@@ -214,7 +215,7 @@ module cp_parser #(
 
   cp_fetcher #(.NUM_COMPUTE(NUM_COMPUTE)) fetcher (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .core_rst_n          (core_rst_n),
     .scan_en             (scan_en),
     .read_phase          (read_phase),
     .axi_arvalid         (arvalid_held),
@@ -256,14 +257,16 @@ module cp_parser #(
     .axi_error_address   (axi_error_address)
   );
 
-  // the handshake outputs drop as soon as the synchronized reset asserts
+  // The handshake outputs drop as soon as the synchronizer output asserts,
+  // an edge before the fetcher's copy follows. At release the copy still
+  // holds the flops behind them at 0, so they need no gate from the copy.
   assign axi_arvalid = arvalid_held && core_rst_n;
   assign axi_rready = rready_phase && core_rst_n;
 
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : queue
     cp_prefetch_queue prefetch (
       .clk               (clk),
-      .rst_n             (core_rst_n),
+      .core_rst_n        (core_rst_n),
       .flush             (stream_flush[s]),
       .reserve_valid     (queue_reserve[s]),
       .reserve_lines     (queue_reserve_lines[s]),
@@ -318,7 +321,7 @@ module cp_parser #(
 
   cp_stream_ctrl #(.NUM_COMPUTE(NUM_COMPUTE)) stream_ctrl (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .core_rst_n           (core_rst_n),
     .context_enable_write (context_enable_write),
     .context_enable_data  (context_enable_data),
     .clear_last           (clear_last),
@@ -382,7 +385,7 @@ module cp_parser #(
 
   cp_predicate #(.NUM_COMPUTE(NUM_COMPUTE)) predicate (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .core_rst_n        (core_rst_n),
     .start             (predicate_start),
     .start_context     (active_context),
     .start_conditional (predicate_conditional),
@@ -420,7 +423,7 @@ module cp_parser #(
 
   cp_header_loop #(.NUM_COMPUTE(NUM_COMPUTE)) header_loop (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .core_rst_n            (core_rst_n),
     .scan_en               (scan_en),
     .read_phase            (read_phase),
     .all_ones_filler       (all_ones_filler),
@@ -485,7 +488,7 @@ module cp_parser #(
   // output units
   cp_me_packer #(.NUM_COMPUTE(NUM_COMPUTE)) me_packer (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .core_rst_n   (core_rst_n),
     .scan_en      (scan_en),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
@@ -508,7 +511,7 @@ module cp_parser #(
 
   cp_reg_splitter #(.NUM_COMPUTE(NUM_COMPUTE)) reg_splitter (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .core_rst_n        (core_rst_n),
     .scan_en           (scan_en),
     .pair_valid        (pair_valid),
     .pair_address      (pair_address),

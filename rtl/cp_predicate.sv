@@ -4,7 +4,7 @@ module cp_predicate #(
   localparam int CONTEXT_BITS = $clog2(NUM_CONTEXTS)
 ) (
   input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                    core_rst_n,
 
   input  logic                    start,
   input  logic [1:0]              start_context,
@@ -35,6 +35,15 @@ module cp_predicate #(
     COMPARE
   } state_e;
 
+  // local copy of the core reset
+  logic rst_n;
+
+  cp_reset_stage reset_stage (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (rst_n)
+  );
+
   state_e state;
   logic conditional;
   logic [1:0] pair_index;
@@ -57,13 +66,8 @@ module cp_predicate #(
       state <= IDLE;
       owner_context <= '0;
       conditional <= 1'b0;
-      fetch_line <= '0;
       pair_index <= '0;
       wide <= 1'b0;
-      mask <= '0;
-      reference <= '0;
-      skip_length <= '0;
-      value <= '0;
       failed <= 1'b0;
     end else begin
       case (state)
@@ -75,12 +79,8 @@ module cp_predicate #(
           end
           owner_context <= start_context;
           conditional <= start_conditional;
-          fetch_line <= {start_body[1][7:0], start_body[0][31:5]};
           pair_index <= start_body[0][4:3];
           wide <= start_body[1][31];
-          mask <= {start_body[3], start_body[2]};
-          reference <= {start_body[5], start_body[4]};
-          skip_length <= start_conditional ? start_body[6] : 32'd0;
         end
         REQUEST: begin
           if (fetch_taken) begin
@@ -91,13 +91,25 @@ module cp_predicate #(
           if (beat_valid) begin
             state <= COMPARE;
             failed <= beat_error;
-            value <= beat_data[64*pair_index +: 64];
           end
         end
         default: begin
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // the wide operands are loaded before the compare that reads them
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      fetch_line <= {start_body[1][7:0], start_body[0][31:5]};
+      mask <= {start_body[3], start_body[2]};
+      reference <= {start_body[5], start_body[4]};
+      skip_length <= start_conditional ? start_body[6] : 32'd0;
+    end
+    if (state == WAIT_BEAT && beat_valid) begin
+      value <= beat_data[64*pair_index +: 64];
     end
   end
 

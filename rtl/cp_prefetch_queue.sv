@@ -1,6 +1,6 @@
 module cp_prefetch_queue (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         core_rst_n,
   input  logic         flush,
   input  logic         reserve_valid,
   input  logic [2:0]   reserve_lines,
@@ -30,6 +30,13 @@ module cp_prefetch_queue (
   logic [63:0] line_error;
   logic memory_enable;
   logic [5:0] memory_address;
+  logic rst_n;
+
+  cp_reset_stage reset_stage (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (rst_n)
+  );
 
   // Pointers count modulo 128 so that full and empty differ. The late
   // release and rewind are registered and applied in the next cycle, so that
@@ -118,11 +125,10 @@ module cp_prefetch_queue (
     end
   end
 
-  // error flag of each line, from the response of its beat
+  // Error flag of each line, from the response of its beat. Like the line
+  // itself, it is written before it is read, so it has no reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      line_error <= '0;
-    end else if (fill_valid) begin
+    if (fill_valid) begin
       line_error[fill_pointer[5:0]] <= fill_error;
     end
   end

@@ -3,7 +3,7 @@ module cp_reg_splitter #(
   localparam int NUM_CONTEXTS = 1 + NUM_COMPUTE
 ) (
   input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                    core_rst_n,
   input  logic                    scan_en,
 
   input  logic [1:0]              pair_valid,
@@ -35,6 +35,21 @@ module cp_reg_splitter #(
 );
 
   import cp_pkg::*;
+
+  // Local copy of the core reset. The register-bus flops also take the
+  // synchronizer output, so that rb_valid falls and credits are no longer
+  // taken from the first edge of a core reset, a cycle before the copy
+  // follows.
+  logic rst_n;
+  logic port_rst_n;
+
+  cp_reset_stage reset_stage (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (rst_n)
+  );
+
+  assign port_rst_n = rst_n && core_rst_n;
 
   typedef struct packed {
     logic shadowed;
@@ -84,7 +99,7 @@ module cp_reg_splitter #(
   assign second_address = pair_address + 16'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       credit_returned <= '0;
     end else begin
       credit_returned <= rb_credit;
@@ -118,26 +133,31 @@ module cp_reg_splitter #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= '0;
-      held_address <= '0;
-      held_data <= '0;
       held_context <= '0;
       held_place <= '0;
     end else if (take_pair) begin
       held_valid <= pair_valid;
       if (pair_valid[0]) begin
-        held_address[0] <= pair_address;
-        held_address[1] <= second_address;
-        held_data[0] <= pair_data0;
-        held_data[1] <= pair_data1;
         held_context <= pair_context;
         held_place[0] <= place(pair_address);
         held_place[1] <= place(second_address);
       end
     end else if (move_down) begin
       held_valid <= 2'b01;
+      held_place[0] <= held_place[1];
+    end
+  end
+
+  // addresses and data are read only where their valid is set
+  always_ff @(posedge clk) begin
+    if (take_pair && pair_valid[0]) begin
+      held_address[0] <= pair_address;
+      held_address[1] <= second_address;
+      held_data[0] <= pair_data0;
+      held_data[1] <= pair_data1;
+    end else if (move_down) begin
       held_address[0] <= held_address[1];
       held_data[0] <= held_data[1];
-      held_place[0] <= held_place[1];
     end
   end
 
@@ -147,20 +167,19 @@ module cp_reg_splitter #(
 
   // register-bus flops
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       rb_valid <= '0;
-      rb_addr0 <= '0;
-      rb_data0 <= '0;
-      rb_addr1 <= '0;
-      rb_data1 <= '0;
     end else begin
       rb_valid <= {send_second, send_first};
-      if (send_first) begin
-        rb_addr0 <= held_address[0];
-        rb_data0 <= held_data[0];
-        rb_addr1 <= held_address[1];
-        rb_data1 <= held_data[1];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_first) begin
+      rb_addr0 <= held_address[0];
+      rb_data0 <= held_data[0];
+      rb_addr1 <= held_address[1];
+      rb_data1 <= held_data[1];
     end
   end
 
@@ -189,10 +208,14 @@ module cp_reg_splitter #(
   always_ff @(posedge write_clock) begin
     if (!rst_n) begin
       write_place <= '0;
-      write_word <= '0;
     end else if (send_first) begin
+      write_place <= held_place;
+    end
+  end
+
+  always_ff @(posedge write_clock) begin
+    if (send_first) begin
       for (int w = 0; w < 2; w++) begin
-        write_place[w] <= held_place[w];
         write_word[w] <= {half_parity(held_data[w]) ^ {1'b0, bad_parity}, held_data[w]};
       end
     end
@@ -254,15 +277,14 @@ module cp_reg_splitter #(
 
   cp_clock_gate read_gate (
     .clk         (clk),
-    .enable      (read_returning || !rst_n),
+    .enable      (read_returning),
     .test_enable (scan_en),
     .gated_clk   (read_clock)
   );
 
+  // the word and its parity check are read only with read_done
   always_ff @(posedge read_clock) begin
-    if (!rst_n) begin
-      read_word <= '0;
-    end else if (read_returning) begin
+    if (read_returning) begin
       read_word <= '0;
       for (int b = 0; b < 6; b++) begin
         if (read_select[b]) begin

@@ -3,7 +3,7 @@ module cp_regs #(
   localparam int NUM_CONTEXTS = 1 + NUM_COMPUTE
 ) (
   input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic                          core_rst_n,
   input  logic                          scan_en,
   input  logic                          fabric_rst_n,
 
@@ -58,6 +58,20 @@ module cp_regs #(
   localparam logic [11:0] ADDRESS_CREDIT_DROPS = 12'h006;
   localparam logic [11:0] ADDRESS_TEST = 12'h007;
 
+  // Local copy of the core reset. The handshake with the fabric also takes
+  // the synchronizer output, so that the acknowledge drops at the first edge
+  // of a core reset, a cycle before the copy follows.
+  logic rst_n;
+  logic port_rst_n;
+
+  cp_reset_stage reset_stage (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (rst_n)
+  );
+
+  assign port_rst_n = rst_n && core_rst_n;
+
   // the fabric reset and the request, seen in the core clock
   logic fabric_up;
   logic request;
@@ -101,7 +115,7 @@ module cp_regs #(
   assign dropped = !fabric_up || !request;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       state <= IDLE;
       xack <= 1'b0;
     end else begin

@@ -4,7 +4,7 @@ module cp_stream_ctrl #(
   localparam int NUM_CONTEXTS = 1 + NUM_COMPUTE
 ) (
   input  logic                               clk,
-  input  logic                               rst_n,
+  input  logic                               core_rst_n,
   input  logic                               context_enable_write,
   input  logic [NUM_CONTEXTS-1:0]            context_enable_data,
   input  logic                               clear_last,
@@ -58,6 +58,15 @@ module cp_stream_ctrl #(
 );
 
   import cp_pkg::*;
+
+  // local copy of the core reset
+  logic rst_n;
+
+  cp_reset_stage reset_stage (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (rst_n)
+  );
 
   function automatic int rank(int context_index, int last);
     return context_index > last ? context_index - last - 1 : context_index + NUM_CONTEXTS - last - 1;
@@ -260,23 +269,22 @@ module cp_stream_ctrl #(
   // order, then all of them from the lowest. The order is decoded from the
   // last grant alone, so that the ready terms meet it in the last two gates.
   logic [NUM_CONTEXTS-1:0] grant;
-  logic [NUM_CONTEXTS-1:0][NUM_CONTEXTS-1:0] ahead;
 
-  always_comb begin
-    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+  for (genvar c = 0; c < NUM_CONTEXTS; c++) begin : arbitration
+    logic [NUM_CONTEXTS-1:0] ahead;
+
+    always_comb begin
       for (int j = 0; j < NUM_CONTEXTS; j++) begin
-        ahead[c][j] = last_grant == '0 && j < c;
+        ahead[j] = last_grant == '0 && j < c;
         for (int l = 0; l < NUM_CONTEXTS; l++) begin
           if (last_grant[l] && rank(j, l) < rank(c, l)) begin
-            ahead[c][j] = 1'b1;
+            ahead[j] = 1'b1;
           end
         end
       end
     end
-  end
 
-  for (genvar c = 0; c < NUM_CONTEXTS; c++) begin : arbitration
-    assign grant[c] = ready[c] && (ready & ahead[c]) == '0;
+    assign grant[c] = ready[c] && (ready & ahead) == '0;
   end
 
   // whether the context that a staged or captured line belongs to is the
@@ -331,7 +339,6 @@ module cp_stream_ctrl #(
       store_wait <= '0;
       store_halt <= '0;
       store_offset <= '0;
-      store_buffer_left <= '0;
       store_empty <= 1'b0;
       store_stream <= '0;
     end else begin
@@ -341,24 +348,24 @@ module cp_stream_ctrl #(
       store_wait <= leave && leave_reason == LEAVE_PREDICATE ? active_select : '0;
       store_halt <= leave && leave_reason == LEAVE_HALT ? active_select : '0;
       store_offset <= leave_offset;
-      store_buffer_left <= leave_buffer_left;
       store_empty <= leave_buffer_empty;
       store_stream <= leaving_stream;
     end
+  end
+
+  // read only with store_valid
+  always_ff @(posedge clk) begin
+    store_buffer_left <= leave_buffer_left;
   end
 
   // the fetcher starts a called buffer and drops a finished one a cycle after
   // the parser leaves, which keeps the offset loop out of the tracker updates.
   logic [NUM_STREAMS-1:0] returned_stream;
 
+  // read only with a call
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buffer_base <= '0;
-      buffer_size <= '0;
-    end else begin
-      buffer_base <= call_base;
-      buffer_size <= call_size;
-    end
+    buffer_base <= call_base;
+    buffer_size <= call_size;
   end
 
   assign buffer_start[0] = store_call && level == 2'd0;
@@ -388,7 +395,6 @@ module cp_stream_ctrl #(
       level_select <= 3'b001;
       waiting <= '0;
       halted_saved <= '0;
-      skip <= '0;
       skip_valid <= '0;
       saved_offset <= '0;
       saved_buffer_left <= '0;
@@ -425,7 +431,6 @@ module cp_stream_ctrl #(
           if (predicate_failed) begin
             halted_saved[c] <= 1'b1;
           end else begin
-            skip[c] <= predicate_skip;
             skip_valid[c] <= 1'b1;
           end
         end
@@ -443,6 +448,15 @@ module cp_stream_ctrl #(
             saved_offset[c+2] <= '0;
           end
         end
+      end
+    end
+  end
+
+  // each skip is read only through its flag
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      if (predicate_done && predicate_context == 2'(c) && !predicate_failed) begin
+        skip[c] <= predicate_skip;
       end
     end
   end
