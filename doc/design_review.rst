@@ -150,6 +150,98 @@ Plan review
      - minor
      - The project has its own models of both macros.
      - every bench run; the four-state run; the scan shift simulation
+   * - RB-1
+     - The reference model has no ``FILL_EN``. It keeps only the enable bits
+       of ``CP_CTRL`` and gives every type-3 header a length of count + 2.
+       With the bit set, a ``CP_CTRL`` read returns 0x10F where the model
+       expects 0x00F. A header 0xFFFF5A22 followed by a type-0 write of three
+       registers at 0xC0C3 sends the writes, while the model expects a
+       micro-engine packet of 16,385 dwords.
+     - serious
+     - The model stores bit 8 of ``CP_CTRL`` and reads it back. Its parser
+       step takes a type-3 header with a count of 0x3FFF as a one-dword
+       filler beside the type-2 case, ahead of its overrun, ``ILLEGAL``,
+       ``NESTING`` and predicate checks, so that an all-ones header near the
+       end of an indirect buffer is no overrun, as in the design.
+     - revision B bench: 0x3FFF at every dword of a line with an engine
+       opcode and each handled opcode, both predicate bits, bit set and then
+       cleared while idle; back-to-back 0x3FFF headers across a line end; a
+       type-0 write of 16,384 registers and type-2 headers with bits 29 to 16
+       all ones, bit set; every context at once; ``CP_CTRL`` read back
+   * - RB-2
+     - The specification (The header loop) has revision B replace only the
+       length of a type-3 header with a count of 0x3FFF by 1, and the
+       interface manual (CP_CTRL) makes the header a filler. Read as a length
+       change, 0xFFFF5A22 leaves as a one-dword micro-engine packet and a
+       COND_EXEC header with that count is still ``ILLEGAL``. The design
+       decodes the header as a filler and clears its class, skip, single-beat
+       and predicate flags.
+     - minor
+     - The specification gains the sentence "When ``CP_CTRL.FILL_EN`` is 1, a
+       type-3 header whose count is 0x3FFF is decoded as a one-dword filler
+       whatever its opcode and bit 0, so nothing of it leaves on either
+       port."
+     - revision B bench: 0x3FFF with an engine opcode and with a range-write
+       opcode, bit set, nothing of either leaves
+   * - RB-3
+     - With ``FILL_EN`` set, the interface manual gives two outcomes for some
+       headers with a count of 0x3FFF. SET_PRED, COND_EXEC and IB are handled
+       opcodes with another count, which is ``ILLEGAL``. A header with bit 0
+       set is skipped whole when the flag is 0, "whatever its opcode and
+       count". In an indirect buffer with fewer than 16,385 dwords left, the
+       header starts a packet that runs past the end, which is ``OVERRUN``.
+       The design takes each of them as a filler of one dword.
+     - minor
+     - The interface manual (Packets) gains the sentence "When
+       ``CP_CTRL.FILL_EN`` is 1, a type-3 header whose count is 0x3FFF is a
+       filler before its opcode, count and bit 0 are looked at, so it raises
+       neither ``ILLEGAL`` nor ``OVERRUN`` and starts no predicate fetch or
+       indirect buffer."
+     - revision B bench: SET_PRED, COND_EXEC and IB with count 0x3FFF, bit set
+       and clear; a predicated 0x3FFF header with the flag 0 and 1; 0x3FFF as
+       the last dword of an indirect buffer; a COND_EXEC skip over 0x3FFF
+       headers, true and false, and one that ends just before such a header
+   * - RB-4
+     - The interface manual (CP_CTRL) takes the bit "as each ring line enters
+       the parser". The design decodes a line of any stream each time it is
+       read from its queue, and a line is read again from the release
+       pointer after a call, a return, a context switch or a window reload.
+       A graphics ring line holds an IB packet at dwords 0 to 3 and a NOP
+       with count 0x3FFF at dword 4, and the bit is set while the buffer
+       runs. The line was read with the bit clear, but it is read again on
+       the return, the NOP is taken as a filler and the packets behind it
+       leave. The manual does not say what a change at such a time does, and
+       DR-14 asks for an idle parser where the manual asks for idle contexts.
+     - minor
+     - The interface manual (CP_CTRL) replaces its last sentence with "The
+       bit applies to a line of any stream each time the line is read into
+       the parser, so software must change it only while ``CP_STATUS.IDLE``
+       reads 0xF, and a context that is busy at a change may take each type-3
+       header with a count of 0x3FFF under either setting until it is next
+       idle." The bench changes the bit only while every context is idle.
+     - revision B bench: the bit set and cleared while ``CP_STATUS.IDLE``
+       reads 0xF, then a call, a return and a context switch over a 0x3FFF
+       header in the same line; no run changes it while a context is busy
+   * - RB-5
+     - The revision B plan puts the change into the next-offset term of the
+       one-cycle header loop, at about 40 gates. That term reads only the
+       registered next position of the header at the offset, which carries
+       no count bits, so it would need the header dword from the 8-to-1 data
+       select, a 14-input AND and an override mux in series with the offset
+       register. The change is already where the specification puts it, in
+       the decode as a line enters the window. Synthesis of the revision A
+       RTL keeps its six gates with the enable input tied low, and run 17's
+       final netlist holds them with a tie-low cell each.
+     - serious
+     - The ECO adds the ``FILL_EN`` flop on the clock leaf and scan chain of
+       the control registers and its read-back bit, and connects the flop to
+       the six gate pins in place of their tie-low cells, about ten
+       instances added or removed. The loop is not touched. The six gates lie
+       in a patch of 26 by 27 um in the fence, up to about 110 um from the
+       control registers, so the new net may need a buffer.
+     - equivalence of the revision B RTL with the ECO netlist; the slack check
+       on the ECO layout; the ECO's cell list against run 17's final netlist;
+       the scan shift simulation
 
 Second review
 -------------
