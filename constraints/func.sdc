@@ -8,6 +8,10 @@ create_clock -name hclk -period $fabric_period [get_ports hclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The tree is built for 60 ps of slew at every pin at the slow corner, and
+# scripts/clock_slew.tcl reads every pin of it against this limit.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Functional mode holds both test pins low.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

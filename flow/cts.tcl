@@ -6,27 +6,121 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# clock gates at the centre of their registers
+# loads by location in groups of at most the given size and span (um),
+# seeded far apart
+proc cluster_loads {loads size span {least 2}} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set extent [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+    - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set count [expr {max($least, ([llength $loads] + $size - 1) / $size, int(ceil($extent / $span)))}]
+  set count [expr {min($count, [llength $loads])}]
+  set centres [list [lrange [lindex $loads 0] 1 2]]
+  while {[llength $centres] < $count} {
+    set farthest ""
+    set best -1
+    foreach load $loads {
+      lassign $load pin x y
+      set nearest 1e18
+      foreach centre $centres {
+        set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+      }
+      if {$nearest > $best} {
+        set best $nearest
+        set farthest [list $x $y]
+      }
+    }
+    lappend centres $farthest
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach load $loads {
+      lassign $load pin x y
+      set index 0
+      set best 1e18
+      for {set i 0} {$i < $count} {incr i} {
+        set distance [expr {abs($x - [lindex $centres $i 0]) + abs($y - [lindex $centres $i 1])}]
+        if {$distance < $best} {
+          set best $distance
+          set index $i
+        }
+      }
+      lset groups $index [concat [lindex $groups $index] [list $load]]
+    }
+    set centres {}
+    set kept {}
+    foreach group $groups {
+      if {[llength $group] == 0} {
+        continue
+      }
+      set x 0
+      set y 0
+      foreach load $group {
+        incr x [lindex $load 1]
+        incr y [lindex $load 2]
+      }
+      lappend centres [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+      lappend kept $group
+    }
+    set count [llength $centres]
+  }
+  return [lmap group $kept centre $centres {list $centre $group}]
+}
+
+# A clock gate whose registers spread wider than the split span is cloned
+# for each group of them, and each copy stands at its group's centre, so that
+# no gated tree spans the die: the registers of one tracker lie 140 um apart,
+# and run 17's gated trees missed the clock slew limit by up to 66 ps there.
+# Gates are split by spread alone, since each copy lengthens the enable net:
+# the header loop's slot enables missed setup by 167 ps when the slot gates
+# were also split by count. The span keeps the fenced gates (about 120 um)
+# whole.
+set clones 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  set x 0
-  set y 0
-  set count 0
-  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach load [$gated getITerms] {
     if {[$load isInputSignal]} {
-      lassign [$load getAvgXY] placed load_x load_y
-      incr x $load_x
-      incr y $load_y
-      incr count
+      lassign [$load getAvgXY] placed x y
+      lappend loads [list "" $x $y $load]
     }
   }
-  if {$count > 0} {
-    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-    $inst setPlacementStatus PLACED
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first 1
+  foreach entry [cluster_loads $loads [llength $loads] $::env(GATE_SPLIT_SPAN) 1] {
+    lassign $entry centre group
+    if {$first} {
+      $inst setLocation {*}$centre
+      $inst setPlacementStatus PLACED
+      set first 0
+      continue
+    }
+    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split[incr clones]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block [$gated getName]_split$clones]
+    [$clone findITerm GCLK] connect $net
+    foreach load $group {
+      set iterm [lindex $load 3]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation {*}$centre
+    $clone setPlacementStatus PLACED
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $clone
+    }
   }
 }
+utl::info FLW 409 "$clones clock gate copies for groups of registers"
 detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
 
 # The tree builder puts the memories on a tree of their own, clocked well
@@ -208,73 +302,13 @@ proc dummy_load {inst} {
   return 1
 }
 
-# loads by location in groups of at most the split size and span, seeded
-# far apart
-proc cluster_loads {loads} {
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
-    - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  set count [expr {max(2, ([llength $loads] + $::env(CLOCK_SPLIT_SIZE) - 1) / $::env(CLOCK_SPLIT_SIZE),
-    int(ceil($span / $::env(CLOCK_SPLIT_SPAN))))}]
-  set count [expr {min($count, [llength $loads])}]
-  set centres [list [lrange [lindex $loads 0] 1 2]]
-  while {[llength $centres] < $count} {
-    set farthest ""
-    set best -1
-    foreach load $loads {
-      lassign $load pin x y
-      set nearest 1e18
-      foreach centre $centres {
-        set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
-      }
-      if {$nearest > $best} {
-        set best $nearest
-        set farthest [list $x $y]
-      }
-    }
-    lappend centres $farthest
-  }
-  for {set round 0} {$round < 10} {incr round} {
-    set groups [lrepeat $count {}]
-    foreach load $loads {
-      lassign $load pin x y
-      set index 0
-      set best 1e18
-      for {set i 0} {$i < $count} {incr i} {
-        set distance [expr {abs($x - [lindex $centres $i 0]) + abs($y - [lindex $centres $i 1])}]
-        if {$distance < $best} {
-          set best $distance
-          set index $i
-        }
-      }
-      lset groups $index [concat [lindex $groups $index] [list $load]]
-    }
-    set centres {}
-    set kept {}
-    foreach group $groups {
-      if {[llength $group] == 0} {
-        continue
-      }
-      set x 0
-      set y 0
-      foreach load $group {
-        incr x [lindex $load 1]
-        incr y [lindex $load 2]
-      }
-      lappend centres [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-      lappend kept $group
-    }
-    set count [llength $centres]
-  }
-  return [lmap group $kept centre $centres {list $centre $group}]
-}
 
 # A buffer whose loads lie far apart is cloned on its own input net, twice
 # at most, one clone for each group of loads, so that they keep the level of
 # the others: an extra buffer level on part of a tree cost 50 ps of skew.
-# Only a buffer fed by a buffer is cloned, as the clones load a clock gate or
-# the trunk beyond repair. Other drivers over the target are sized up. BUFx24
+# Only a buffer fed by a buffer or a clock gate is cloned, and a gate that
+# its clones load beyond the target is sized up on the next pass. The trunk
+# gets repeaters instead. Other drivers over the target are sized up. BUFx24
 # is left out: its slew at the same load is hardly better than that of
 # BUFx16f, at a larger input.
 proc clone_clock_driver {driver loads} {
@@ -283,7 +317,7 @@ proc clone_clock_driver {driver loads} {
   set first 1
   dict incr ::clock_cloned [$driver getName]
   set count [dict get $::clock_cloned [$driver getName]]
-  foreach entry [cluster_loads $loads] {
+  foreach entry [cluster_loads $loads $::env(CLOCK_SPLIT_SIZE) $::env(CLOCK_SPLIT_SPAN)] {
     lassign $entry centre group
     if {$first} {
       $driver setLocation {*}$centre
@@ -334,6 +368,32 @@ proc insert_trunk_repeater {net driver loads} {
   }
 }
 
+# A dummy load that legalization left far from its driver only loads the
+# net: run 17's worst tree pin (200 ps) was one 67 um away. Such loads are
+# removed.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![dummy_load $inst]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$input getAvgXY] placed x y
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] placed driver_x driver_y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(CLOCK_SPLIT_SPAN) / 2 * [$block getDbUnitsPerMicron]} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+      break
+    }
+  }
+}
+utl::info FLW 407 "$removed far dummy loads removed"
+
 set ::clock_clones 0
 set ::clock_cloned [dict create]
 set ::clock_trunk_repeaters {}
@@ -344,7 +404,7 @@ set micron [$block getDbUnitsPerMicron]
 detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
 for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
   estimate_parasitics -placement
-  set repairs [dict create cloned 0 sized 0 repeated 0 left 0 waiting 0]
+  set repairs [dict create cloned 0 sized 0 repeated 0 moved 0 left 0 waiting 0]
   set over {}
   set clones {}
   set swaps {}
@@ -412,14 +472,29 @@ for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
       }
     }
     set port [lindex [split [$net getName] _] 0]
-    if {[string match *_trunk* [$net getName]] && $port ni $::clock_trunk_repeaters} {
+    set centre_x 0
+    set centre_y 0
+    foreach load $loads {
+      incr centre_x [lindex $load 1]
+      incr centre_y [lindex $load 2]
+    }
+    set centre_x [expr {$centre_x / [llength $loads]}]
+    set centre_y [expr {$centre_y / [llength $loads]}]
+    set offset [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+    if {[string match *_trunk* [$net getName]] && [llength [lsearch -all $::clock_trunk_repeaters $port]] < 3} {
       lappend ::clock_trunk_repeaters $port
       insert_trunk_repeater $net $driver $loads
       dict incr repairs repeated
+    } elseif {$leaf && [string match BUF* $master] && $offset > $::env(CLOCK_SPLIT_SPAN) / 4 * $micron
+              && [$driver getPlacementStatus] eq "PLACED"} {
+      # A leaf driver away from its registers moves to their centre first: the
+      # leaf of run 17's worst register pins stood 30 um from them.
+      $driver setLocation $centre_x $centre_y
+      dict incr repairs moved
     } elseif {[string match ICG* $master] && [dict exists $larger_gate $master]} {
       lappend swaps [list $driver [dict get $larger_gate $master]]
       dict incr repairs sized
-    } elseif {[llength $loads] > 1 && [string match BUF* $master] && [string match BUF* $parent_master]
+    } elseif {[llength $loads] > 1 && [string match BUF* $master] && [regexp {^(BUF|ICG)} $parent_master]
               && ($reach >= $::env(CLOCK_UPSIZE_REACH) * $micron || ![dict exists $larger_buffer $master])
               && (![dict exists $::clock_cloned [$driver getName]] || [dict get $::clock_cloned [$driver getName]] < 2)
               && ![string match *_trunk* [$net getName]]} {
@@ -444,10 +519,10 @@ for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
   }
   estimate_parasitics -placement
   utl::info FLW 403 "clock slew pass $pass: [dict get $repairs cloned] drivers cloned,\
- [dict get $repairs sized] sized up, [dict get $repairs repeated] trunk repeaters, [dict get $repairs waiting] waiting,\
- [dict get $repairs left] left over"
+ [dict get $repairs sized] sized up, [dict get $repairs moved] leaf drivers moved,\
+ [dict get $repairs repeated] trunk repeaters, [dict get $repairs waiting] waiting, [dict get $repairs left] left over"
   detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
-  if {[dict get $repairs cloned] + [dict get $repairs sized] + [dict get $repairs repeated] == 0} {
+  if {[dict get $repairs cloned] + [dict get $repairs sized] + [dict get $repairs repeated] + [dict get $repairs moved] == 0} {
     break
   }
 }
@@ -537,6 +612,59 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+# Registers on port paths must stay near the mean arrival, since the port
+# budgets count from it: run 17's fetcher.axi_araddr[37] was 65 ps early.
+# The leaf of an early one gets a delay buffer before it.
+estimate_parasitics -placement
+set port_registers [dict create]
+set inputs [get_ports -filter "direction == input" {axi_* rb_* me_*}]
+set outputs [get_ports -filter "direction == output" {axi_* rb_* me_*}]
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+set clock_pins [lsearch -all -inline -not -glob [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  list [get_property [get_cells -of_objects $pin] ref_name] $pin
+}] fakeram*]
+set clock_pins [lmap entry $clock_pins {lindex $entry 1}]
+set total 0.0
+foreach pin $clock_pins {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set mean [expr {$total / max(1, [llength $clock_pins])}]
+set leaves [dict create]
+foreach pin $clock_pins {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {[dict exists $port_registers $cell] && [get_property $pin arrival_max_rise] < $mean - $::env(PORT_SKEW_TARGET)} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        dict set leaves [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+}
+dict for {name leaf} $leaves {
+  lassign [$leaf getLocation] x y
+  set index [incr ::clock_clones]
+  insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [[[$leaf findITerm A] getNet] getName] \
+    -load_pins [list [sta::find_pin [clock_pin_name [$leaf findITerm A]]]] \
+    -buffer_name clkdelay_$index -net_name clknet_delay_$index \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+}
+foreach net [$block getNets] {
+  if {[string match clknet_delay_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+utl::info FLW 408 [format "%d port registers, mean arrival %.1f ps, %d early leaves delayed" \
+  [dict size $port_registers] $mean [dict size $leaves]]
+
 estimate_parasitics -placement
 detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
 
@@ -565,7 +693,7 @@ report_clock_skew -setup -corner slow > $reports/cts_skew.txt
 stitch_scan_chains leaf
 estimate_parasitics -placement
 
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Setup repair at the slow corner sizes, swaps pins and thresholds only, and
 # on the worst part of the negative slack. With buffering and cloning it

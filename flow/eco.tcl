@@ -84,6 +84,10 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+set report [open $reports/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+utl::info FLW 602 "$markers router markers after the ECO stage's routing"
 
 write_db $out/eco.odb

@@ -8,6 +8,7 @@ write_verilog $out/final.v
 write_db $out/final.odb
 
 # parasitics for each corner
+set_cut_resistance
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef $out/final.spef

@@ -90,6 +90,11 @@ export FANOUT_BUFFER := BUFx12_ASAP7_75t_L
 export PORT_BUFFER := BUFx2_ASAP7_75t_L
 export SCAN_CORE_CHAINS := 8
 export SCAN_CLOCKS := clk hclk
+# Electrical repair keeps a margin under each slew and capacitance limit at
+# every stage, because the routed wires come out longer than the estimates:
+# run 17 ended with 426 pins over the slew limit at the slow corner.
+export SLEW_MARGIN := 20
+export CAP_MARGIN := 20
 export SETUP_MARGIN := 0
 export SETUP_REPAIR_PERCENT := 10
 export PLACE_REPAIR_MOVES := unbuffer,sizeup,swap,buffer,vt_swap
@@ -102,14 +107,16 @@ export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE := 15
 export CTS_CLUSTER_DIAMETER := 25
 export CLOCK_INPUT_BUFFER := BUFx4_ASAP7_75t_L
-export CLOCK_SLEW_TARGET := 48
+export CLOCK_SLEW_TARGET := 42
 export CLOCK_SPLIT_SIZE := 10
 export CLOCK_SPLIT_SPAN := 40
+export GATE_SPLIT_SPAN := 130
 export CLOCK_UPSIZE_REACH := 60
-export CLOCK_REPAIR_PASSES := 8
+export CLOCK_REPAIR_PASSES := 10
 export CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE := 12
 export CLOCK_LEVEL_DELAY := 22
+export PORT_SKEW_TARGET := 35
 export SETUP_REPAIR_MOVES := unbuffer,sizeup,swap,vt_swap
 export HOLD_MARGIN := 10
 export HOLD_BUFFER_PERCENT := 20

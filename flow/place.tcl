@@ -137,7 +137,7 @@ foreach net [$block getNets] {
 
 # electrical repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 join_fence header_loop
 
 # The buffer trees stand at their clusters' centres until they are legalized.

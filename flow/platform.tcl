@@ -7,8 +7,16 @@ file mkdir $reports
 # the kit's Liberty has arcs from output pins, which the timer ignores
 suppress_message STA 1212
 
-# slow and fast corners, macros by their only (typical) view in both
-define_corners slow fast
+# slow and fast corners, macros by their only (typical) view in both; a
+# script that measures every corner sets ::typical_corner for the third
+if {[info exists ::typical_corner]} {
+  define_corners slow typical fast
+  foreach lib $::env(LIB_TYPICAL) {
+    read_liberty -corner typical $lib
+  }
+} else {
+  define_corners slow fast
+}
 foreach lib $::env(LIB_SLOW) {
   read_liberty -corner slow $lib
 }
@@ -117,4 +125,17 @@ proc report_clock_slew {stage} {
   set file [open $::reports/${stage}_clock.txt w]
   puts $file $text
   close $file
+}
+
+# The technology LEF gives the cuts no resistance, so they take the kit's
+# via figures (kilohms in its RC settings) before extraction, as the
+# sign-off extraction does.
+proc set_cut_resistance {} {
+  set settings [open $::env(KIT)/setRC.tcl]
+  foreach line [split [read $settings] "\n"] {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kilohms]} {
+      [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000}]
+    }
+  }
+  close $settings
 }

@@ -28,6 +28,7 @@ if {![info exists ::env(CLOCK_SLEW_SDC)]} {
 }
 
 set ::clock_tree_built 1
+set ::typical_corner 1
 source flow/platform.tcl
 set mode [file rootname [file tail $::env(CLOCK_SLEW_SDC)]]
 
@@ -52,7 +53,7 @@ if {[setting CLOCK_SLEW_PARASITICS spef] eq "placement"} {
   estimate_parasitics -placement
   puts "mode $mode: parasitics estimated from placement"
 } else {
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     read_spef -corner $corner [setting CLOCK_SLEW_SPEF $out/final.spef]
   }
 }
