@@ -302,9 +302,8 @@ proc dummy_load {inst} {
   return 1
 }
 
-
-# A buffer whose loads lie far apart is cloned on its own input net, twice
-# at most, one clone for each group of loads, so that they keep the level of
+# A buffer whose loads lie far apart is cloned on its own input net, up to
+# the clone rounds, one clone for each group of loads, so that they keep the level of
 # the others: an extra buffer level on part of a tree cost 50 ps of skew.
 # Only a buffer fed by a buffer or a clock gate is cloned, and a gate that
 # its clones load beyond the target is sized up on the next pass. The trunk
@@ -496,7 +495,7 @@ for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
       dict incr repairs sized
     } elseif {[llength $loads] > 1 && [string match BUF* $master] && [regexp {^(BUF|ICG)} $parent_master]
               && ($reach >= $::env(CLOCK_UPSIZE_REACH) * $micron || ![dict exists $larger_buffer $master])
-              && (![dict exists $::clock_cloned [$driver getName]] || [dict get $::clock_cloned [$driver getName]] < 2)
+              && (![dict exists $::clock_cloned [$driver getName]] || [dict get $::clock_cloned [$driver getName]] < $::env(CLOCK_CLONE_ROUNDS))
               && ![string match *_trunk* [$net getName]]} {
       lappend clones [list $driver $loads]
       dict incr repairs cloned
