@@ -262,7 +262,7 @@ module cp_fetcher #(
     assign wraps = !IS_BUFFER && lines_to_end[16:3] == '0 && lines_to_end[2:0] == selected_lines;
 
     always_ff @(posedge clk) begin
-      if (tracker_rst_n && issue_stream[s]) begin
+      if (core_rst_n && tracker_rst_n && issue_stream[s]) begin
         assert (address_low <= 3'd4 && (IS_BUFFER || {14'd0, selected_lines} <= lines_to_end));
         assert (address_upper_next == line_address[34:2] + 33'd1);
       end

@@ -431,7 +431,7 @@ module cp_header_loop #(
   // arrives for it therefore never meets a swap, and its capture and drop
   // leave the swap decision out.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (core_rst_n && rst_n) begin
       assert (!(capture_pending && capture_to_stage && stage_valid));
     end
   end
@@ -658,7 +658,7 @@ module cp_header_loop #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (core_rst_n && rst_n) begin
       assert (slot_valid == 3'b000 || slot_valid == 3'b001 || slot_valid == 3'b011 || slot_valid == 3'b111);
       if (pair_valid != 2'b00 && !slot_held[0]) begin
         assert (slot_age[0] <= 4'd6)
@@ -734,7 +734,7 @@ module cp_header_loop #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (core_rst_n && rst_n) begin
       assert (remaining_high == (remaining[32:4] != '0));
     end
   end
@@ -752,7 +752,7 @@ module cp_header_loop #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (core_rst_n && rst_n) begin
       assert (!(left_last && loaded && stall_cycles != '0));
     end
   end

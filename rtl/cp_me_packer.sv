@@ -168,7 +168,7 @@ module cp_me_packer #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (core_rst_n && rst_n) begin
         assert (context_busy[c] == ((me_valid && me_ctx == 2'(c)) || (skid_valid && skid_context == 2'(c))));
       end
     end

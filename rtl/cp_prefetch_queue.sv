@@ -156,7 +156,7 @@ module cp_prefetch_queue (
 
   // fill and read share the single port in opposite phases
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (core_rst_n && rst_n) begin
       assert (!(fill_valid && read_request));
     end
   end

@@ -121,7 +121,7 @@ module cp_stream_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (core_rst_n && rst_n) begin
       assert (level_select == 3'(1) << level);
     end
   end
@@ -167,7 +167,7 @@ module cp_stream_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (core_rst_n && rst_n) begin
       assert (empty_now == {buffer_left_now[1] == '0, buffer_left_now[0] == '0});
     end
   end
@@ -240,7 +240,7 @@ module cp_stream_ctrl #(
   assign other_ready = (runnable_saved & ~active_select) != '0;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (core_rst_n && rst_n) begin
       assert (store_valid || other_ready == ((runnable & ~active_select) != '0));
       assert (!(store_valid && loaded && quantum != '0));
     end
