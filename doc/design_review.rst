@@ -150,6 +150,23 @@ Plan review
      - minor
      - The project has its own models of both macros.
      - every bench run; the four-state run; the scan shift simulation
+   * - DR-17
+     - The plan stages the next context's first line during the last packet,
+       so that a switch costs at most one cycle. The staging register holds
+       one line, and the next line of the new stream is read only after the
+       switch, in the next read slot. With every context busy and the
+       graphics context in its second level, a switch at the end of a quantum
+       costs 1 to 4 cycles without a header (mean 2.3 over 1,280 switches
+       from 100 seeds), and a switch at a call or a predicate wait 1 to 6
+       (mean 3.0). The header rate over all contexts is 0.989 to 0.994.
+     - minor
+     - None in the RTL, which is frozen. The specification (Streams and
+       contexts) gives a switch at the end of a quantum as 1 to 4 cycles and
+       a header rate of at least 0.984 while several contexts are busy, and
+       keeps the bound of 1.0 for one context. With every context busy the
+       payload and register-write rates stay at 4.0 and 2.0.
+     - ``test=all_streams`` (fails above 4 cycles at a switch at the end of
+       a quantum or below 0.984 headers per cycle)
    * - RB-1
      - The reference model has no ``FILL_EN``. It keeps only the enable bits
        of ``CP_CTRL`` and gives every type-3 header a length of count + 2.
@@ -242,6 +259,28 @@ Plan review
      - equivalence of the revision B RTL with the ECO netlist; the slack check
        on the ECO layout; the ECO's cell list against run 17's final netlist;
        the scan shift simulation
+   * - RR-1
+     - The assertions in the core units are guarded by the unit's reset
+       copy, which is a plain flop and takes its value only at its first
+       ``clk`` edge. A copy that powers up at 1 lets its unit's assertions
+       check the power-up state at that edge, although ``rst_n`` is already
+       low. From the random start state of ``+verilator+rand+reset+2``,
+       ``test=power_up`` stops on an assertion at 1 ns at 7 of seeds 1 to 12
+       (the stream controller at seeds 5, 6, 7, 9 and 12, the header loop at
+       seeds 2 and 10), and ``test=reset`` at 13 of seeds 30 to 53. Eight of
+       those ``test=reset`` seeds pass on the RTL before the reset copies.
+       The signed-off run ``test=reset`` at seed 8 passes only by its draw,
+       and it stopped in the stream controller after a change to the
+       testbench that moved the draw.
+     - minor
+     - The assertion guards take the synchronizer output as well as the copy
+       (``core_rst_n && rst_n``, and ``core_rst_n && tracker_rst_n`` in the
+       fetcher's trackers). With that change the twelve ``test=power_up``
+       seeds and the twelve failing ``test=reset`` seeds that were tried all
+       pass. No port or register differs, because the ports are gated by the
+       synchronizer output and the next edge clears the unit.
+     - ``test=power_up`` with ``+verilator+rand+reset+2`` at seeds 1 to 12,
+       which fail before the guards changed and pass after; ``test=reset`` at the same setting
 
 Second review
 -------------

@@ -119,9 +119,31 @@ The graphics context is stream 0 with its two indirect levels, and each
 compute ring is a context of its own. ``cp_stream_ctrl`` grants the contexts
 round-robin and changes the context only at a packet boundary. A context keeps
 the grant for a quantum of 256 cycles, or until it has to wait for an empty
-queue, an indirect-buffer fetch, a predicate fetch or backpressure. The first
-line of the next context is read into a staging register during the last
-packet, so that a switch costs at most one cycle.
+queue, an indirect-buffer fetch, a predicate fetch or backpressure.
+
+While a context runs, the first line of the context to be granted next is read
+into a staging register, in a read slot that the active stream leaves free.
+The register holds one line. At a switch the staged line enters the window at
+once, and the next line of the new stream is read in the next read slot, one
+or two cycles after the switch depending on the read phase. That line can be
+used two cycles after its read. A switch at the end of a quantum therefore
+costs 1 to 4 cycles in which no header is taken. The cycle of the switch is
+always lost, and up to three more follow when the packets at the new
+context's offset do not end within the staged line. The bound assumes that the
+line has been staged, which needs a free read slot after the next context has
+data.
+
+A switch at a wait costs as much, counting the cycle of the packet that
+waits. That packet must lie in the window before the context leaves, and a
+context that resumes after a predicate wait first passes over its SET_PRED or
+COND_EXEC packet, so either can add the wait for a further line.
+
+Each switch at the end of a quantum costs at most 4 of its 256 cycles, which
+is 1.6% of the header rate of one busy context. While several contexts are
+busy with short packets, the header rate over all of them is therefore at
+least 0.984. The header-rate bound of 1.0 (Rates and latency) is measured in
+one context. A switch never splits a packet, so the payload and
+register-write rates are not affected.
 
 At a call the stream controller saves the caller's offset, which is the dword
 after the IB packet, and switches the graphics context to the next level. At

@@ -83,3 +83,10 @@ reason = "NONSEQ and SEQ are served alike, so only bit 1 of HTRANS is decoded"
 top = "cp_parser_tb"
 files = ["model/cp_model.sv", "tb/cp_stimulus_pkg.sv", "tb/cp_bench_pkg.sv", "tb/cp_axi_slave.sv", "tb/cp_spine.sv", "tb/cp_me_sink.sv", "tb/cp_ahb_master.sv", "tb/cp_parser_tb.sv"]
 plusargs = ["+test=cut_packets +seed=1"]
+
+# every context busy at once with the graphics context in its second level, for
+# the cost of a context switch and the rates
+[[extra_bench]]
+top = "cp_parser_tb"
+files = ["model/cp_model.sv", "tb/cp_stimulus_pkg.sv", "tb/cp_bench_pkg.sv", "tb/cp_axi_slave.sv", "tb/cp_spine.sv", "tb/cp_me_sink.sv", "tb/cp_ahb_master.sv", "tb/cp_parser_tb.sv"]
+plusargs = ["+test=all_streams +seed=1"]

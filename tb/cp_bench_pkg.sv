@@ -11,6 +11,17 @@ package cp_bench_pkg;
     else model.clear_state = 1;
   endfunction
 
+  // packets of one context between two context switches on the micro-engine port
+  class cp_run;
+    int ctx;
+    longint first;
+    longint last;
+    longint settled;
+    int packets;
+  endclass
+
+  typedef cp_run cp_run_list[$];
+
   class cp_bench;
     cp_random random;
     longint ring_fill[CONTEXTS];
@@ -18,6 +29,7 @@ package cp_bench_pkg;
     longint value_next;
     cp_ahb_request ahb_dummy;
     bit status_strict;
+    int wait_after[CONTEXTS][$];
 
     function new(longint seed);
       random = new(seed);
@@ -584,6 +596,101 @@ package cp_bench_pkg;
         last_seen[k] = log.beat_cycles[i];
       end
       return worst;
+    endfunction
+
+    // runs of packets between context switches
+    function cp_run_list context_runs(int phase);
+      cp_record log = model.record(phase);
+      cp_run_list runs;
+      cp_run run;
+      foreach (log.beat_cycles[i]) begin
+        if (!log.beat_sop[i]) continue;
+        if (run == null || log.beat_ctx[i] != run.ctx) begin
+          run = new();
+          run.ctx = log.beat_ctx[i];
+          run.first = log.beat_cycles[i];
+          runs.push_back(run);
+        end
+        if (run.packets < 8) run.settled = log.beat_cycles[i];
+        run.last = log.beat_cycles[i];
+        run.packets++;
+      end
+      return runs;
+    endfunction
+
+    // a round after the first whole quantum, when every queue has filled
+    function int steady_run(cp_run_list runs);
+      foreach (runs[i]) if (runs[i].last - runs[i].first >= 240) return i + CONTEXTS;
+      return runs.size();
+    endfunction
+
+    // Cycles without a header from the last packet of one context to the eighth of the next, which covers the wait for
+    // the second line of the new stream. A switch is taken as one at a wait when the context left stopped just before a
+    // call or a SET_PRED, and the last run of each context is left out, because its stream ends there.
+    function void switch_figures(cp_run_list runs, bit at_quantum, output int switches, output longint least, output real average,
+                                 output longint most);
+      int seen[CONTEXTS];
+      int final_run[CONTEXTS];
+      int start = steady_run(runs);
+      longint total = 0;
+      switches = 0;
+      least = 0;
+      most = 0;
+      average = 0.0;
+      for (int k = 0; k < CONTEXTS; k++) seen[k] = 0;
+      foreach (runs[i]) final_run[runs[i].ctx] = i;
+      for (int i = 0; i + 1 < runs.size(); i++) begin
+        int k = runs[i].ctx;
+        bit waited = 0;
+        longint lost = runs[i + 1].settled - runs[i].last - 8;
+        seen[k] += runs[i].packets;
+        foreach (wait_after[k][j]) if (wait_after[k][j] == seen[k]) waited = 1;
+        if (i < start || i == final_run[k] || runs[i + 1].packets < 8) continue;
+        if (at_quantum ? (waited || runs[i].last - runs[i].first < 240) : !waited) continue;
+        if ($test$plusargs("trace")) $display("trace switch from context %0d to %0d after cycle %0d: %0d cycles without a header", k,
+                                              runs[i + 1].ctx, runs[i].last, lost);
+        if (switches == 0 || lost < least) least = lost;
+        if (lost > most) most = lost;
+        total += lost;
+        switches++;
+      end
+      if (switches > 0) average = real'(total) / real'(switches);
+    endfunction
+
+    // headers per cycle from the steady runs until the first context runs out
+    function real busy_header_rate(cp_run_list runs, output int counted);
+      longint finish[CONTEXTS];
+      longint stop = -1;
+      longint start;
+      int first = steady_run(runs);
+      counted = 0;
+      if (first >= runs.size()) return 0.0;
+      for (int k = 0; k < CONTEXTS; k++) finish[k] = -1;
+      foreach (runs[i]) finish[runs[i].ctx] = runs[i].last;
+      foreach (finish[k]) if (stop < 0 || finish[k] < stop) stop = finish[k];
+      start = runs[first].first;
+      if (stop <= start) return 0.0;
+      foreach (runs[i]) if (runs[i].first >= start && runs[i].last <= stop) counted += runs[i].packets;
+      return real'(counted) / real'(stop - start + 1);
+    endfunction
+
+    // payload rate inside the longest packet of a phase
+    function real longest_packet_rate(int phase);
+      cp_record log = model.record(phase);
+      int first = 0;
+      int length = 0;
+      int start = 0;
+      longint dwords = 0;
+      foreach (log.beat_cycles[i]) begin
+        if (log.beat_sop[i]) start = i;
+        if (i - start + 1 > length) begin
+          first = start;
+          length = i - start + 1;
+        end
+      end
+      if (length < 4) return 0.0;
+      for (int i = first + 1; i < first + length - 1; i++) dwords += log.beat_dwords[i];
+      return real'(dwords) / real'(log.beat_cycles[first + length - 2] - log.beat_cycles[first + 1] + 1);
     endfunction
 
     // padding that the parser takes in one cycle: a filler or a NOP up to the given dword of the line
@@ -2078,6 +2185,156 @@ package cp_bench_pkg;
       end
     endtask
 
+    // a ring stream that calls a first-level buffer, which calls the body in a second-level buffer; NOPs after each call
+    // keep lines in the ring and first-level queues
+    function cp_stream nested(cp_stream body, int leading = 0, int trailing = 0, int nops = 24);
+      cp_stream outer = short_packets(leading);
+      cp_stream ring = new(random);
+      longint address = allocate(body.size());
+      store(address, body);
+      outer.ib(address, body.size());
+      outer.append(short_packets(trailing));
+      repeat (nops) outer.nop(random.range(0, 6));
+      address = allocate(outer.size());
+      store(address, outer);
+      ring.ib(address, outer.size());
+      repeat (nops) ring.nop(random.range(0, 6));
+      return ring;
+    endfunction
+
+    function cp_stream short_packets(int count);
+      cp_stream stream = new(random);
+      repeat (count) stream.engine(random.range(0, 2));
+      return stream;
+    endfunction
+
+    // a measured packet in the second level once every context has had its quantum
+    task graphics_measured(cp_stream packet, int compute_packets);
+      cp_stream body = short_packets(600);
+      body.append(packet);
+      body.append(short_packets(100));
+      ring_store(0, nested(body));
+      for (int k = 1; k < CONTEXTS; k++) ring_store(k, short_packets(compute_packets));
+      for (int k = 0; k < CONTEXTS; k++) doorbell(k);
+      wait_quiet();
+    endtask
+
+    // every context busy at once, the graphics context in its second level
+    task test_all_streams();
+      int bound = 4;
+      cp_run_list runs;
+      cp_stream stream;
+      int switches;
+      int counted;
+      longint least;
+      longint most;
+      real average;
+      real header;
+      real payload;
+      real lowest;
+      knobs.axi_latency_min = 12;
+      knobs.axi_latency_max = 12;
+      knobs.axi_gap_percent = 0;
+      knobs.axi_arready_percent = 100;
+      knobs.axi_idle_noise = 0;
+      knobs.spine_delay = 6;
+      knobs.spine_delay_max = 0;
+      knobs.engine_ready_percent = 100;
+      knobs.ahb_noise = 0;
+      watchdog_us = 60;
+      void'($value$plusargs("switch_bound=%d", bound));
+      start();
+      setup_rings(12, 12, 12);
+      enable_all();
+
+      // short packets in every context
+      model.phase = 30;
+      ring_store(0, nested(short_packets(1800)));
+      for (int k = 1; k < CONTEXTS; k++) ring_store(k, short_packets(1400));
+      for (int k = 0; k < CONTEXTS; k++) doorbell(k);
+      wait_quiet();
+      runs = context_runs(30);
+      switch_figures(runs, 1, switches, least, average, most);
+      $display("all streams: %0d switches at the end of a quantum, %0d to %0d cycles without a header, %.2f on average", switches,
+               least, most, average);
+      $display("switch bound at the end of a quantum: %0d cycles", bound);
+      if (switches < 2 * CONTEXTS)
+        fail("me_ctx", $sformatf("only %0d switches at the end of a quantum with %0d busy contexts (specification, Streams and contexts)",
+                                 switches, CONTEXTS));
+      if (most > bound)
+        fail("me_sop", $sformatf("%0d cycles without a header at a switch at the end of a quantum, expected at most %0d (specification, Streams and contexts)",
+                                 most, bound));
+      header = busy_header_rate(runs, counted);
+      $display("all streams: header_rate %.4f (%0d packets counted)", header, counted);
+      if (header < 1.0 - bound / 256.0)
+        fail("me_sop", $sformatf("header_rate %.4f with every context busy, expected at least %.4f (specification, Streams and contexts)",
+                                 header, 1.0 - bound / 256.0));
+
+      // calls in the graphics context and predicate waits in the first compute ring, with short packets around each so
+      // that every visit of a context sends some
+      model.phase = 40;
+      for (int k = 0; k < CONTEXTS; k++) begin
+        int packets = 0;
+        stream = new(random);
+        if (k >= 2) stream = short_packets(3200);
+        else repeat (12) begin
+          int count = random.range(30, 80);
+          stream.append(short_packets(count));
+          packets += count;
+          wait_after[k].push_back(packets);
+          if (k == 0) begin
+            int leading = random.range(30, 80);
+            int middle = random.range(30, 80);
+            int trailing = random.range(30, 80);
+            stream.append(nested(short_packets(middle), leading, trailing, 0));
+            wait_after[k].push_back(packets + leading);
+            packets += leading + middle + trailing;
+          end else begin
+            longint address;
+            bit [63:0] mask;
+            bit [63:0] reference;
+            operand(random.chance(50), 0, address, mask, reference);
+            stream.set_pred(address, 0, mask, reference);
+          end
+        end
+        if (k < 2) stream.append(short_packets(20));
+        ring_store(k, stream);
+      end
+      for (int k = 0; k < CONTEXTS; k++) doorbell(k);
+      wait_quiet();
+      switch_figures(context_runs(40), 0, switches, least, average, most);
+      $display("all streams: %0d switches at a wait, %0d to %0d cycles without a header, %.2f on average", switches, least, most, average);
+      if (switches < 8) fail("me_ctx", $sformatf("only %0d switches at a call or a predicate wait", switches));
+
+      // one long packet
+      stream = new(random);
+      stream.engine(1535);
+      model.phase = 31;
+      graphics_measured(stream, 1200);
+      payload = longest_packet_rate(31);
+      $display("all streams: payload_rate %.4f", payload);
+      if (payload < 4.0)
+        fail("me_dwords", $sformatf("payload_rate %.4f with every context busy, expected at least 4.0 (specification, Rates and latency)", payload));
+
+      // one long type-0 write in each shadowed range
+      for (int i = 0; i < 3; i++) begin
+        bit [15:0] starts[3] = '{16'hA100, 16'h2C00, 16'hC000};
+        stream = new(random);
+        stream.type0(starts[i], 256);
+        model.phase = 32 + i;
+        graphics_measured(stream, 900);
+      end
+      lowest = regwrite_rate(32);
+      for (int i = 33; i <= 34; i++) if (regwrite_rate(i) < lowest) lowest = regwrite_rate(i);
+      $display("all streams: regwrite_rate %.4f (context %.4f, persistent %.4f, uconfig %.4f)", lowest, regwrite_rate(32),
+               regwrite_rate(33), regwrite_rate(34));
+      if (lowest < 2.0)
+        fail("rb_valid", $sformatf("regwrite_rate %.4f with every context busy, expected at least 2.0 (specification, Rates and latency)", lowest));
+      model.phase = 0;
+      check_state();
+      check_shadows(24);
+    endtask
+
     // every register, reserved and illegal accesses, and the registers after a minimum-length reset
     task test_ahb();
       cp_ahb_request request;
@@ -2475,6 +2732,17 @@ package cp_bench_pkg;
       check_registers();
     endtask
 
+    // power-up from the state that the simulator draws, then the registers and a short workload
+    task test_power_up();
+      start();
+      check_registers();
+      setup_rings(10, 10, 10);
+      enable_all();
+      push_traffic(10);
+      wait_quiet();
+      check_state();
+    endtask
+
     task random_knobs();
       knobs.axi_latency_min = random.range(1, 10);
       knobs.axi_latency_max = knobs.axi_latency_min + random.range(0, 60);
@@ -2597,8 +2865,10 @@ package cp_bench_pkg;
         "shadow": test_shadow();
         "errors": test_errors();
         "cut_packets": test_cut_packets();
+        "all_streams": test_all_streams();
         "ahb": test_ahb();
         "reset": test_reset();
+        "power_up": test_power_up();
         "random": test_random();
         "stress": test_stress();
         default: fail("plusargs", $sformatf("unknown test %s", test));
