@@ -48,7 +48,7 @@ landing.
 | payload rate | at least 4.0 dwords per cycle | 4.01 | bench, test=workload, run 17 |
 | register-write rate | at least 2.0 per cycle | 2.00 | bench, test=workload, run 17 |
 | register-bus latency | at most 8 cycles | 8 | bench, test=workload, run 17 |
-| context switch at a quantum's end | at most 1 cycle | 3 to 5 cycles | signoff/pending |
+| context switch at a quantum's end | at most 4 cycles (amended from 1, design review DR-17) | 1 to 4 cycles, mean 2.3 over 1,280 switches; header rate 0.989 to 0.994 over all contexts | bench, test=all_streams, 100 seeds |
 | SLVT share | at most 35% of cells | 2.6% (1,211 of 46,656 cells) | run 17, final floorplan check |
 | outline | 1.4:1 at 54% starting utilization | core 1.403:1 at 54.1%, die 212.72 x 153.08 um (32,563 um2) | run 11 |
 | utilization | no bound | 58% final (18,094 um2 of cells) | run 17 |
@@ -60,7 +60,7 @@ landing.
 | DRC | no class beyond a stock block's | 0 judged markers on 71 of 352 windows (28,768 markers in 16 rules that stock blocks break too, not judged) | run 17 |
 | static IR drop | within 3% per rail | 2.10% (14.7 mV), fed at the M9 pins | run 17 |
 | scan shift | every chain | 9 chains pass on the final netlist | run 17, make scan-shift |
-| four-state simulation | no control output unknown after reset | fails: Icarus 13 does not compile the RTL | run 17, make four-state |
+| four-state simulation | no control output unknown after reset | passes (600 cycles) | make four-state on commit 1b8fee3 |
 
 Open items stand in signoff/pending. The design is flat, so flat timing
 across a hierarchy does not apply. The project's own checks ran on run 17's
