@@ -385,7 +385,21 @@ crosses is covered by a hard placement blockage. Signals route on M2 to M7.
 
 The clock tree is built from a buffer beside each clock pin into a trunk
 with BUFx12 leaf drivers and one driver for each memory, taken from a leaf
-that no clock gate precedes. The trunk nets hold a double-width,
+that no clock gate precedes. A clock gate whose registers spread over more
+than 130 um (half perimeter) is cloned for each group of them before the
+tree is built, and each copy is placed at its group's centre. The registers
+of five of the six trackers spread over 190 to 270 um, since each follows the logic that it
+serves, and their gated trees missed the slew limit by up to 66 ps in run 17.
+The header loop's gates stay whole inside the fence, because each copy adds
+load and wire to the enable, which is on the loop's critical paths. The tree
+is repaired against a slew target of 42 ps at the slow corner on placement
+estimates, which leaves margin for the routed wires against the 60 ps limit
+that the SDC sets on every clock path. Repair clones a driver over the
+target for each group of its loads, sizes it up, moves a leaf driver to its
+registers, or adds a repeater to the trunk. The tree builder's dummy loads
+that stand more than 20 um from their driver are removed. Leaves of
+registers on port paths that arrive more than 35 ps before the mean get a
+delay buffer, because the port budgets count from the mean arrival. The trunk nets hold a double-width,
 double-spacing rule on the clock layers M4 to M7 through global routing;
 detailed routing keeps their double spacing at normal width, because the
 router could not clear the RECTONLY markers where a double-width trunk wire
