@@ -160,29 +160,42 @@ foreach net [$block getNets] {
   }
 }
 
-# Clock cells that the tree builder put inside the fence join it, or
-# legalization moves them out of it: the gated trees of the header loop
-# arrived 60 ps late so.
-set fence [$block findGroup header_loop]
-set fence_box [lindex [[$fence getRegion] getBoundaries] 0]
-set joined 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set clock 1
+# Clock cells inside the fence join it, or legalization moves them out of it:
+# the gated trees of the header loop arrived 60 ps late so. A clock cell that
+# repair placed outside the fence leaves it, as legalization may not reach
+# the fence from there (a clone failed the region check so).
+proc settle_fence {} {
+  set block [ord::get_db_block]
+  set fence [$block findGroup header_loop]
+  set fence_box [lindex [[$fence getRegion] getBoundaries] 0]
+  set joined 0
+  set left 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {!$clock} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set inside [expr {$x >= [$fence_box xMin] && $x < [$fence_box xMax] && $y >= [$fence_box yMin] && $y < [$fence_box yMax]}]
+    if {$inside && [$inst getGroup] eq "NULL"} {
+      $fence addInst $inst
+      incr joined
+    } elseif {!$inside && [$inst getGroup] eq $fence} {
+      $fence removeInst $inst
+      incr left
     }
   }
-  lassign [$inst getLocation] x y
-  if {$clock && $x >= [$fence_box xMin] && $x < [$fence_box xMax] && $y >= [$fence_box yMin] && $y < [$fence_box yMax]} {
-    $fence addInst $inst
-    incr joined
-  }
+  utl::info FLW 404 "$joined clock cells joined the header_loop fence, $left left it"
 }
-utl::info FLW 404 "$joined clock cells joined the header_loop fence"
+settle_fence
 
 # leaf drivers of the memories, beside the other leaves of their region
 proc is_leaf_driver {inst} {
@@ -516,6 +529,7 @@ for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
   foreach entry $clones {
     clone_clock_driver {*}$entry
   }
+  settle_fence
   estimate_parasitics -placement
   utl::info FLW 403 "clock slew pass $pass: [dict get $repairs cloned] drivers cloned,\
  [dict get $repairs sized] sized up, [dict get $repairs moved] leaf drivers moved,\
@@ -664,6 +678,7 @@ foreach net [$block getNets] {
 utl::info FLW 408 [format "%d port registers, mean arrival %.1f ps, %d early leaves delayed" \
   [dict size $port_registers] $mean [dict size $leaves]]
 
+settle_fence
 estimate_parasitics -placement
 detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
 
