@@ -167,6 +167,20 @@ Plan review
        payload and register-write rates stay at 4.0 and 2.0.
      - ``test=all_streams`` (fails above 4 cycles at a switch at the end of
        a quantum or below 0.984 headers per cycle)
+   * - DR-18
+     - The plan puts the trunk under a double-width, double-spacing rule. The
+       kit's M2 to M7 take rectangles only, and a double-width trunk wire that
+       meets a via enclosure or a stub of normal width on its own net makes an
+       L or a T. Run 16 held 483 RECTONLY markers on M4 and M5 after eight
+       iterations of detailed routing, which the router did not reduce.
+     - minor
+     - The specification keeps double spacing at normal width on the trunk
+       in detailed routing, and global routing reserves the double width.
+       The spacing keeps the trunk's coupling as planned, and the width's
+       lower resistance is given up, which the tree's slew repair and the
+       ECO stage's sizing cover.
+     - runs 16 and 17 (0 router markers with the spacing rule); the
+       clock-slew script on every final layout
    * - RB-1
      - The reference model has no ``FILL_EN``. It keeps only the enable bits
        of ``CP_CTRL`` and gives every type-3 header a length of count + 2.

@@ -399,12 +399,11 @@ target for each group of its loads, sizes it up, moves a leaf driver to its
 registers, or adds a repeater to the trunk. The tree builder's dummy loads
 that stand more than 20 um from their driver are removed. Leaves of
 registers on port paths that arrive more than 35 ps before the mean get a
-delay buffer, because the port budgets count from the mean arrival. The trunk nets hold a double-width,
-double-spacing rule on the clock layers M4 to M7 through global routing;
-detailed routing keeps their double spacing at normal width, because the
-router could not clear the RECTONLY markers where a double-width trunk wire
-meets its own vias (run 16 of the run records). The plan's double width is
-therefore not met in the final layout, and this stands as an open item. Scan chains
+delay buffer, because the port budgets count from the mean arrival. Global routing reserves a
+double-width, double-spacing track for the trunk nets on the clock layers M4
+to M7, and detailed routing lays them at normal width with double spacing,
+because the kit's rectangle-only rule on M2 to M7 left RECTONLY markers
+where a double-width trunk wire meets its own vias (design review DR-18). Scan chains
 are stitched again leaf by leaf after the tree.
 
 RTL freeze
