@@ -20,13 +20,69 @@ early: $(FLOW_OUT)/placed.odb
 four-state:
 	scripts/four_state_sim.sh
 
-# The whole sign-off on the final layout, then the project's own checks. Each
+# The whole sign-off on the final layout, the project's own checks, then
+# revision B built from that layout and judged by its own configuration. Each
 # runs even when an earlier one fails, and the target fails if any did.
 signoff: $(FLOW_OUT)/final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow_out=$(FLOW_OUT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	for check in scan-shift clock-slew check-layout four-state; do $(MAKE) $$check || status=1; done; \
+	for check in scan-shift clock-slew check-layout four-state revision-b; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 clean:
 	rm -rf build/*
+
+# Revision B: CP_CTRL.FILL_EN. The patch is applied to a copy of the sources,
+# and the ECO adds the register to revision A's final layout, which stays as
+# it is in REVISION_A_FLOW.
+REVISION_B_DIR ?= build/revision_b
+REVISION_A_FLOW ?= $(FLOW_OUT)
+revision_b_src := $(REVISION_B_DIR)/src
+revision_b_synth := $(REVISION_B_DIR)/synth
+revision_b_flow := $(REVISION_B_DIR)/flow
+revision_b_signoff := $(abspath $(REVISION_B_DIR))/signoff
+revision_b_vars := -D revision_a=$(abspath $(REVISION_A_FLOW)) -D revision_b=$(abspath $(REVISION_B_DIR))
+
+.PHONY: revision-b revision-b-src revision-b-bench revision-b-synth revision-b-eco revision-b-finish revision-b-count \
+  revision-b-scan-shift revision-b-signoff
+
+revision-b: revision-b-bench revision-b-count revision-b-scan-shift revision-b-signoff
+
+revision-b-src: $(revision_b_src)/design.json
+revision-b-eco: $(revision_b_flow)/eco_revision_b.odb
+
+# The copy's limits are the checkout's, whose lock revision A's run compares.
+$(revision_b_src)/design.json: eco/revision_b.patch design.json $(shell find rtl model tb constraints signoff doc flow -type f)
+	rm -rf $(revision_b_src)
+	mkdir -p $(revision_b_src)
+	cp -r rtl model tb constraints signoff doc flow design.json $(revision_b_src)/
+	patch -d $(revision_b_src) -p1 --no-backup-if-mismatch < eco/revision_b.patch
+
+revision-b-bench: $(revision_b_src)/design.json
+	cd $(revision_b_src) && signoff run signoff/cp_parser_eco.toml -j $(FLOW_THREADS) $(revision_b_vars) --only lock,design,bench \
+	  --out $(revision_b_signoff)/bench
+
+# The synthesis and final views come from the stage rules of flow.mk, run on
+# the revision B folders, so this file names no rule for their files.
+revision-b-synth: $(revision_b_src)/design.json
+	$(MAKE) synth FLOW_OUT=$(revision_b_synth) DESIGN_JSON=$(revision_b_src)/design.json REVISION_A_FLOW=$(REVISION_A_FLOW)
+
+$(revision_b_flow)/eco_revision_b.odb: $(REVISION_A_FLOW)/final.odb flow/eco_revision_b.tcl flow/platform.tcl
+	@mkdir -p $(revision_b_flow)/logs $(revision_b_flow)/reports
+	ln -sfn $(abspath $(REVISION_A_FLOW)/final.odb) $(revision_b_flow)/revision_a.odb
+	FLOW_OUT=$(revision_b_flow) FLOW_REPORTS=$(revision_b_flow)/reports \
+	  openroad -no_init -no_splash -exit -log $(revision_b_flow)/logs/eco_revision_b.log flow/eco_revision_b.tcl
+
+revision-b-finish: $(revision_b_flow)/eco_revision_b.odb
+	$(MAKE) finish FLOW_OUT=$(revision_b_flow) FINISH_FROM=eco_revision_b REVISION_A_FLOW=$(REVISION_A_FLOW)
+
+revision-b-count: revision-b-finish
+	ECO_START=$(REVISION_A_FLOW)/final.odb ECO_FINAL=$(revision_b_flow)/final.odb \
+	  openroad -no_init -no_splash -exit -log $(revision_b_flow)/logs/eco_count.log scripts/eco_count.tcl
+
+revision-b-scan-shift: revision-b-finish
+	$(MAKE) scan-shift FLOW_OUT=$(revision_b_flow) FINISH_FROM=eco_revision_b REVISION_A_FLOW=$(REVISION_A_FLOW)
+
+revision-b-signoff: revision-b-synth revision-b-finish
+	cd $(revision_b_src) && signoff run signoff/cp_parser_eco.toml -j $(FLOW_THREADS) $(revision_b_vars) $(SIGNOFF_FLAGS) \
+	  --out $(revision_b_signoff)/full

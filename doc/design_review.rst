@@ -193,7 +193,8 @@ Plan review
        step takes a type-3 header with a count of 0x3FFF as a one-dword
        filler beside the type-2 case, ahead of its overrun, ``ILLEGAL``,
        ``NESTING`` and predicate checks, so that an all-ones header near the
-       end of an indirect buffer is no overrun, as in the design.
+       end of an indirect buffer is no overrun, as in the design. Done in the
+       revision B patch, whose bench adds ``test=fill``.
      - revision B bench: 0x3FFF at every dword of a line with an engine
        opcode and each handled opcode, both predicate bits, bit set and then
        cleared while idle; back-to-back 0x3FFF headers across a line end; a
@@ -211,7 +212,7 @@ Plan review
      - The specification gains the sentence "When ``CP_CTRL.FILL_EN`` is 1, a
        type-3 header whose count is 0x3FFF is decoded as a one-dword filler
        whatever its opcode and bit 0, so nothing of it leaves on either
-       port."
+       port." Done (The header loop).
      - revision B bench: 0x3FFF with an engine opcode and with a range-write
        opcode, bit set, nothing of either leaves
    * - RB-3
@@ -227,7 +228,7 @@ Plan review
        ``CP_CTRL.FILL_EN`` is 1, a type-3 header whose count is 0x3FFF is a
        filler before its opcode, count and bit 0 are looked at, so it raises
        neither ``ILLEGAL`` nor ``OVERRUN`` and starts no predicate fetch or
-       indirect buffer."
+       indirect buffer." Done.
      - revision B bench: SET_PRED, COND_EXEC and IB with count 0x3FFF, bit set
        and clear; a predicated 0x3FFF header with the flag 0 and 1; 0x3FFF as
        the last dword of an indirect buffer; a COND_EXEC skip over 0x3FFF
@@ -250,6 +251,8 @@ Plan review
        reads 0xF, and a context that is busy at a change may take each type-3
        header with a count of 0x3FFF under either setting until it is next
        idle." The bench changes the bit only while every context is idle.
+       Both done. The bench reads ``CP_STATUS.IDLE`` as 0xF before each
+       change and fails otherwise.
      - revision B bench: the bit set and cleared while ``CP_STATUS.IDLE``
        reads 0xF, then a call, a return and a context switch over a 0x3FFF
        header in the same line; no run changes it while a context is busy
@@ -269,7 +272,15 @@ Plan review
        the six gate pins in place of their tie-low cells, about ten
        instances added or removed. The loop is not touched. The six gates lie
        in a patch of 26 by 27 um in the fence, up to about 110 um from the
-       control registers, so the new net may need a buffer.
+       control registers, so the new net may need a buffer. Done on run 17's
+       final layout: the register joins the leaf of ``enable_bits[0]`` and
+       the chain between ``enable_bits[3]`` and ``enable_bits[1]``, with an
+       inverter, two gates for its write and hold, a NOR and an OR for the
+       read-back, and a buffer in the fence beside the six gates. That is 7
+       cells added and the 6 tie-low cells removed, none moved or resized,
+       and no router marker. The new paths keep at least 289 ps of setup
+       slack at the slow corner and 41 ps of hold slack at the fast corner,
+       and the loop's own path keeps its 28.5 ps.
      - equivalence of the revision B RTL with the ECO netlist; the slack check
        on the ECO layout; the ECO's cell list against run 17's final netlist;
        the scan shift simulation

@@ -214,9 +214,11 @@ bits  field         type  reset meaning
 
 ``CMP_EN`` bits of compute rings that are not built are reserved. In revision
 A, ``FILL_EN`` is reserved. In revision B, when ``FILL_EN`` is 1, a type-3
-header whose count field is 0x3FFF is a one-dword filler. The bit is taken as
-each ring line enters the parser, so software must change it only while every
-context is idle.
+header whose count field is 0x3FFF is a one-dword filler (see Packets). The
+bit applies to a line of any stream each time the line is read into the
+parser, so software must change it only while ``CP_STATUS.IDLE`` reads 0xF,
+and a context that is busy at a change may take each type-3 header with a
+count of 0x3FFF under either setting until it is next idle.
 
 A context that is disabled is not granted. Clearing an enable bit while its
 context is busy stops the context at its next packet boundary. While an enable
@@ -378,6 +380,11 @@ SET_UCFG   0x79    any    register offset, then data
 
 Every other type-3 packet leaves whole on the micro-engine port, header
 included. A handled opcode with another count is an ``ILLEGAL`` error.
+
+When ``CP_CTRL.FILL_EN`` is 1 (revision B), a type-3 header whose count is
+0x3FFF is a filler before its opcode, count and bit 0 are looked at, so it
+raises neither ``ILLEGAL`` nor ``OVERRUN`` and starts no predicate fetch or
+indirect buffer.
 
 The range writes SET_CTX, SET_SH and SET_UCFG write their data dwords to
 consecutive registers from base + offset, where the base is 0xA000, 0x2C00 or

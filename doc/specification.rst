@@ -108,9 +108,11 @@ the splitter holds no register write of the same context, and before it
 starts a register-write body it waits until the packer holds no beat of the
 same context.
 
-Revision B replaces the length of a type-3 header whose count is 0x3FFF by 1
-when ``CP_CTRL.FILL_EN`` is 1. The change is in the length computed as a
-line enters the window, so the loop keeps its single cycle.
+Revision B adds ``CP_CTRL.FILL_EN``. When ``CP_CTRL.FILL_EN`` is 1, a type-3
+header whose count is 0x3FFF is decoded as a one-dword filler whatever its
+opcode and bit 0, so nothing of it leaves on either port. The decode is part
+of the length and class computed as a line enters the window, so the loop
+keeps its single cycle.
 
 Streams and contexts
 --------------------
