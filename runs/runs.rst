@@ -207,3 +207,14 @@ DRC counts stay empty until routing is reached.
      - router 0; signoff drc 0 judged
      - 18,094 with macros (58%)
      - r06_first_signoff_frozen_rtl.rst
+   * - 18
+     - 0b97828 to placement, 3695d35 from the clock tree
+     - 3
+     - detailed route; ECO stage routing at the end of the round; sign-off of the routed layout
+     - -114.2 routed (-32.6 at global route after repair)
+     - -16,585
+     - -41.5
+     - 0
+     - router 0; signoff drc passes
+     - 17,648 with macros placed (57%)
+     - r07_closure_by_class.rst

@@ -8,75 +8,74 @@ those registers, and forwards every other packet to the micro-engine over a
 256-bit valid/ready port. Software programs it over a 32-bit AHB-Lite slave.
 It is implemented flat in ASAP7 at 850 MHz.
 
-![routed layout, run 17](runs/r06_routed.png)
+![routed layout, run 18](runs/r07_routed.png)
 
 ## Status
 
-Not signed off. The RTL is frozen at commit e362b9f at three compute rings
-(``NUM_COMPUTE`` = 3, set by the sizing rule in runs/r01_first_synthesis.rst).
-Run 17 is the first pass of the frozen RTL to GDS with the whole sign-off
-run, in modes func and shift at every corner: ``make signoff FLOW_THREADS=12
-FINISH_FROM=routed SIGNOFF_FLAGS=--record`` in a clean clone of commit
-ca2d281, into whose build folder run 16's databases up to global routing
-were copied (the scripts of those stages are the same at both commits).
-FINISH_FROM=routed took the final views from the routed database: the ECO
-stage has not yet run to its end on any layout. Detailed routing reached no
-marker in seventeen iterations, once the trunk kept double spacing but not
-double width in detailed routing (run 16 held 483 RECTONLY markers with the
-double width). Its record is runs/r06_first_signoff_frozen_rtl.rst; the
-misses stand in signoff/pending. Bench, coverage and mutant figures come
-from run 17's sign-off run.
+Not signed off. The RTL was frozen at commit e362b9f at three compute rings
+(``NUM_COMPUTE`` = 3, set by the sizing rule in runs/r01_first_synthesis.rst)
+and has since changed for reasons from reports and tests: the core reset
+reaches its flops through a registered copy in each unit and data registers
+have no reset (commit 7efce11, from run 17's worst setup path, reviewed as
+RR-1 in doc/design_review.rst), the round-robin order takes a form that
+Icarus compiles, and the units' assertions wait for the synchronizer output
+(commit 0b97828). The outline is fixed at the frozen die, 212.72 x 153.08 um.
 
-The whole sign-off run of run 17 ended SIGNOFF FAIL with 19 checks passed;
-slack, clocks and electrical were open on their pending rows, and equiv,
-rtl, gatesim, power, ir, drc and record failed only because their pending
-rows from run 09 had nothing left under them (those rows are now removed, and
-runs/signoff.csv holds the figures that its --record run wrote). Equivalence
-of RTL, synthesized and final netlists, gate-level runs of the bench on both
-netlists, crossings, LVS (metal and vias traced to the cells' pins, since
-the kit has no device deck), routing, DRC on 71 of the die's 352 windows,
-power (82.1 mW, 71.2 mW of it in the memories) and static IR drop (2.10%)
-passed. No later run has confirmed the verdict with the pending rows of this
-landing.
+Run 17 (commit ca2d281, runs/r06_first_signoff_frozen_rtl.rst) is the last
+run that reached GDS and the whole sign-off, on the RTL before those
+changes and without the ECO stage. Run 18 (runs/r07_closure_by_class.rst)
+takes the changed RTL and the closure changes of this round from a clean
+clone. It placed at +9.3 ps and routed to no marker in ten iterations,
+and its ECO stage was still routing when this round ended, so it has no
+final layout yet. The whole sign-off of its routed layout, taken through
+``FINISH_FROM=routed`` in a second clone (a debugging shortcut, before the
+ECO stage's repair), ended SIGNOFF FAIL with 25 checks passed, slack, clocks
+and electrical open, and record failed because that run did not record its
+figures. Its figures are in the table where they are newer than run 17's;
+the misses stand in signoff/pending. Revision B is built by make from
+revision A's final layout as an ECO (eco/, flow/eco_revision_b.tcl,
+signoff/cp_parser_eco.toml) and has run only on run 17's layout. Neither
+revision is signed off, so release 1.0 is not made.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, slow corner, placed | WNS no worse than -59 ps at 1176 ps | -3.6 ps | run 16 (the placement that run 17 took) |
-| core clock, slow corner, global route | no bound | -259.7 ps, TNS -11,140 ps, before repair | run 16 |
-| core clock, slow corner, final | setup and hold met at SS and FF | setup -223.8 ps at SS (525 endpoints, TNS -28.4 ns), hold -23.0 ps at FF and -11.8 ps at TT; shift mode: setup met, the same hold misses | run 17 |
-| header rate | at least 1.0 per cycle | 1.00 | bench, test=workload, run 17 |
-| payload rate | at least 4.0 dwords per cycle | 4.01 | bench, test=workload, run 17 |
-| register-write rate | at least 2.0 per cycle | 2.00 | bench, test=workload, run 17 |
-| register-bus latency | at most 8 cycles | 8 | bench, test=workload, run 17 |
+| core clock, slow corner, placed | WNS no worse than -59 ps at 1176 ps | +9.3 ps (hold -3.3 ps at FF) | run 18 |
+| core clock, slow corner, global route | no bound | -221.7 ps, TNS -46.8 ns before repair; -32.6 ps, TNS -3.1 ns after it, hold met with 4,037 hold buffers | run 18 |
+| core clock, slow corner, final | setup and hold met at SS and FF | routed layout before the ECO stage: setup -114.2 ps at SS (391 endpoints, TNS -16.6 ns), hold -41.5 ps at FF (1,260 endpoints) and -10.7 ps at TT; the ECO stage's repair read +0.3 ps and +10.0 ps before its routing | run 18, FINISH_FROM=routed |
+| header rate | at least 1.0 per cycle | 1.00 | bench, test=workload, commit 0b97828 |
+| payload rate | at least 4.0 dwords per cycle | 4.01 | bench, test=workload, commit 0b97828 |
+| register-write rate | at least 2.0 per cycle | 2.00 | bench, test=workload, commit 0b97828 |
+| register-bus latency | at most 8 cycles | 8 | bench, test=workload, commit 0b97828 |
 | context switch at a quantum's end | at most 4 cycles (amended from 1, design review DR-17) | 1 to 4 cycles, mean 2.3 over 1,280 switches; header rate 0.989 to 0.994 over all contexts | bench, test=all_streams, 100 seeds |
-| SLVT share | at most 35% of cells | 2.6% (1,211 of 46,656 cells) | run 17, final floorplan check |
-| outline | 1.4:1 at 54% starting utilization | core 1.403:1 at 54.1%, die 212.72 x 153.08 um (32,563 um2) | run 11 |
-| utilization | no bound | 58% final (18,094 um2 of cells) | run 17 |
-| coverage | 90% of lines and branches | 99.5% and 98.5% | run 17 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 (95.0%) | run 17 |
-| clock-pin slew | 60 ps at the slow corner | 74.7 ps at TT (10 of 5,615 pins over 60 ps); port-register skew 64.9 ps at SS against 58.8 ps | run 17 |
-| routing | clean | router 0 markers; signoff routing passes | run 17 |
-| LVS | clean | passes (metal and vias traced to pins; the kit has no device deck) | run 17 |
-| DRC | no class beyond a stock block's | 0 judged markers on 71 of 352 windows (28,768 markers in 16 rules that stock blocks break too, not judged) | run 17 |
-| static IR drop | within 3% per rail | 2.10% (14.7 mV), fed at the M9 pins | run 17 |
-| scan shift | every chain | 9 chains pass on the final netlist | run 17, make scan-shift |
+| SLVT share | at most 35% of cells | 2.1% (1,110 of 51,825 cells) | run 18 routed layout, final floorplan check |
+| outline | 1.4:1 at 54% starting utilization, die at most 32,600 um2 | die 212.72 x 153.08 um (32,563 um2) fixed; 53.8% at the floorplan | run 18 |
+| utilization | no bound | 57% placed (17,648 um2 with macros) | run 18 |
+| coverage | 90% of lines and branches | 99.5% and 98.5% | commit 7efce11 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 (95.0%) | commit 7efce11 |
+| clock-pin slew | 60 ps at every pin of the tree at the slow corner (SDC) | register pins 37.8 ps at TT (sign-off); 34 of 7,353 tree pins over at SS, worst 274.3 ps at a clone's input (make clock-slew); port-register skew 92.6 ps against 58.8 ps (400 of 692) | run 18 routed layout |
+| routing | clean | router 0 markers in 10 iterations; signoff routing passes | run 18 |
+| LVS | clean | passes (metal and vias traced to pins; the kit has no device deck) | run 18 routed layout |
+| DRC | no class beyond a stock block's | passes (run 17: 0 judged markers on 71 of 352 windows, 28,768 in 16 rules that stock blocks break too, not judged) | run 18 routed layout |
+| static IR drop | within 3% per rail | passes (run 17: 2.10%, 14.7 mV, fed at the M9 pins) | run 18 routed layout |
+| scan shift | every chain | 9 chains pass | run 18 routed layout, make scan-shift |
 | four-state simulation | no control output unknown after reset | passes (600 cycles) | make four-state on commit 1b8fee3 |
 
 Open items stand in signoff/pending. The design is flat, so flat timing
-across a hierarchy does not apply. The project's own checks ran on run 17's
-final layout: the scan shift simulation passes through all nine chains, the
-final floorplan check has no failure, the four-state simulation fails
-because Icarus 13 rejects variable indices into a two-dimensional packed
-array on the left of an assignment (rtl/cp_stream_ctrl.sv, the round-robin
-order), and the clock-slew script fails by design because the SDC sets no
-``set_max_transition -clock_path`` limit yet: the worst tree pin reads
-200.4 ps at the slow corner, on a dummy load of the tree builder.
+across a hierarchy does not apply. Run 17's whole sign-off ended SIGNOFF
+FAIL on slack, clocks and electrical, with equivalence, gate-level runs,
+crossings, LVS, routing, DRC on 71 of 352 windows, power (82.1 mW, 71.2 mW
+of it in the memories, an estimate on the memories' typical-only models)
+and IR drop passing. Hand-off views come from ``make views`` and pin orders
+from ``make pin-order`` (doc/pin_order_rb.csv and doc/pin_order_me.csv,
+generated from run 17's layout, whose pins the floorplan script places as
+in every later run).
 
 The flow's stages are synthesis, floorplan, power grid, placement, clock
 tree, global routing, detailed routing, an ECO stage and finishing. The ECO
-stage extracts the routed layout in a process of its own, repairs slew,
-setup and hold on those parasitics, legalizes only new and resized cells and
-reroutes their nets; ``FINISH_FROM=routed`` leaves it out.
+stage extracts the routed layout in a process of its own, sizes up clock
+drivers over 52 ps, repairs slew, setup and hold on those parasitics,
+legalizes only new and resized cells and reroutes their nets;
+``FINISH_FROM=routed`` leaves it out for debugging only.
 
 ## Using it
 
@@ -90,7 +89,7 @@ the floorplan check. `make signoff` rebuilds every result from a clean
 checkout to GDS and runs the whole sign-off.
 
 Tools needed: the `signoff` command, Yosys with read_slang, OpenROAD,
-Verilator, Icarus Verilog, KLayout, GNU make and jq, and the ASAP7 platform of
+Verilator, Icarus Verilog, KLayout, GNU make, GNU patch and jq, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Layout of the repository
