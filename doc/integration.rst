@@ -165,7 +165,7 @@ Liberty views of the cells.
 The mode SDCs are written by ``write_sdc`` after the committed mode SDC has
 been read on the final layout with its parasitics at the slow and fast
 corners. Every budget is then a plain number against a named register clock
-pin, and the files need no helper script.
+pin, and the files need no other script.
 
 Each timing model is written by ``write_timing_model`` in a session of its
 own that reads only its corner's Liberty files, because a session holding

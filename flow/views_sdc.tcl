@@ -8,6 +8,6 @@ foreach corner {slow fast} {
 }
 
 # The budgets are written against the register that the mode SDC picks at
-# the mean clock arrival, so the copy needs no helper script to be read.
+# the mean clock arrival, so the copy needs no other script to be read.
 read_sdc constraints/$mode.sdc
 write_sdc -no_timestamp $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_$mode.sdc
