@@ -228,10 +228,18 @@ end on any layout.
 Not run or not met
 ------------------
 
-* The ECO stage of run 18 was still routing 4,162 nets when this round
-  ended, so neither its final layout, nor the whole sign-off on it, nor
-  ``--record`` figures exist. The FINISH_FROM=routed figures above are
-  before its repair.
+* Run 18's ECO stage then rerouted its 4,162 nets to no marker in seven
+  iterations (10,092, 720, 540, 38, 7, 7 and 0), and the run finished with
+  its whole sign-off: SIGNOFF OPEN with 25 checks passed and slack, clocks
+  and electrical open, setup -154.7 ps at SS (worst ``header_loop.loaded``
+  into the slot data), hold -59.4 ps at FF (798 endpoints), 21 slew misses
+  at SS, port skew 94.9 ps, register clock pins 37.8 ps at TT, power
+  82.6 mW. Scan shift, four-state and the final floorplan check (SLVT 2.2%)
+  passed, and the clock-slew script failed with 34 tree pins over at SS
+  (worst 369.5 ps). The final layout is worse than its routed input on
+  setup and slew, since the rerouted nets came out longer than the
+  estimates that the ECO stage's repair used. The routed-layout figures
+  below were read before the run finished.
 * On run 18's routed layout, scripts/clock_slew.tcl fails at every corner
   in both modes: 34 of 7,353 tree pins over 60 ps at SS (26 at FF), worst
   274.3 ps at ``clkbuf_clone_70/A``. The register clock pins pass the

@@ -210,10 +210,10 @@ DRC counts stay empty until routing is reached.
    * - 18
      - 0b97828 to placement, 3695d35 from the clock tree
      - 3
-     - detailed route; ECO stage routing at the end of the round; sign-off of the routed layout
-     - -114.2 routed (-32.6 at global route after repair)
-     - -16,585
-     - -41.5
+     - GDS with the ECO stage and the whole sign-off (SIGNOFF OPEN)
+     - -154.7 final (-114.2 routed, -32.6 at global route after repair)
+     - -24,484
+     - -59.4
      - 0
      - router 0; signoff drc passes
      - 17,648 with macros placed (57%)

@@ -25,14 +25,13 @@ Run 17 (commit ca2d281, runs/r06_first_signoff_frozen_rtl.rst) is the last
 run that reached GDS and the whole sign-off, on the RTL before those
 changes and without the ECO stage. Run 18 (runs/r07_closure_by_class.rst)
 takes the changed RTL and the closure changes of this round from a clean
-clone. It placed at +9.3 ps and routed to no marker in ten iterations,
-and its ECO stage was still routing when this round ended, so it has no
-final layout yet. The whole sign-off of its routed layout, taken through
-``FINISH_FROM=routed`` in a second clone (a debugging shortcut, before the
-ECO stage's repair), ended SIGNOFF FAIL with 25 checks passed, slack, clocks
-and electrical open, and record failed because that run did not record its
-figures. Its figures are in the table where they are newer than run 17's;
-the misses stand in signoff/pending. Revision B is built by make from
+clone, ECO stage included: it placed at +9.3 ps, routed to no marker in ten
+iterations, and its ECO stage rerouted 4,162 nets to no marker in seven.
+Its whole sign-off ended SIGNOFF OPEN with 25 checks passed and slack,
+clocks and electrical open on their pending rows (record written by
+--record into runs/signoff.csv); scan shift, four-state and the final
+floorplan check passed and the clock-slew script failed. Its figures are in
+the table; the misses stand in signoff/pending. Revision B is built by make from
 revision A's final layout as an ECO (eco/, flow/eco_revision_b.tcl,
 signoff/cp_parser_eco.toml) and has run only on run 17's layout. Neither
 revision is signed off, so release 1.0 is not made.
@@ -41,23 +40,23 @@ revision is signed off, so release 1.0 is not made.
 |---|---|---|---|
 | core clock, slow corner, placed | WNS no worse than -59 ps at 1176 ps | +9.3 ps (hold -3.3 ps at FF) | run 18 |
 | core clock, slow corner, global route | no bound | -221.7 ps, TNS -46.8 ns before repair; -32.6 ps, TNS -3.1 ns after it, hold met with 4,037 hold buffers | run 18 |
-| core clock, slow corner, final | setup and hold met at SS and FF | routed layout before the ECO stage: setup -114.2 ps at SS (391 endpoints, TNS -16.6 ns), hold -41.5 ps at FF (1,260 endpoints) and -10.7 ps at TT; the ECO stage's repair read +0.3 ps and +10.0 ps before its routing | run 18, FINISH_FROM=routed |
+| core clock, slow corner, final | setup and hold met at SS and FF | setup -154.7 ps at SS (468 endpoints, TNS -24.5 ns), hold -59.4 ps at FF (798 endpoints) and -14.1 ps at TT, both modes | run 18 |
 | header rate | at least 1.0 per cycle | 1.00 | bench, test=workload, commit 0b97828 |
 | payload rate | at least 4.0 dwords per cycle | 4.01 | bench, test=workload, commit 0b97828 |
 | register-write rate | at least 2.0 per cycle | 2.00 | bench, test=workload, commit 0b97828 |
 | register-bus latency | at most 8 cycles | 8 | bench, test=workload, commit 0b97828 |
 | context switch at a quantum's end | at most 4 cycles (amended from 1, design review DR-17) | 1 to 4 cycles, mean 2.3 over 1,280 switches; header rate 0.989 to 0.994 over all contexts | bench, test=all_streams, 100 seeds |
-| SLVT share | at most 35% of cells | 2.1% (1,110 of 51,825 cells) | run 18 routed layout, final floorplan check |
+| SLVT share | at most 35% of cells | 2.2% (1,187 of 53,888 cells) | run 18, final floorplan check |
 | outline | 1.4:1 at 54% starting utilization, die at most 32,600 um2 | die 212.72 x 153.08 um (32,563 um2) fixed; 53.8% at the floorplan | run 18 |
 | utilization | no bound | 57% placed (17,648 um2 with macros) | run 18 |
 | coverage | 90% of lines and branches | 99.5% and 98.5% | commit 7efce11 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 (95.0%) | commit 7efce11 |
-| clock-pin slew | 60 ps at every pin of the tree at the slow corner (SDC) | register pins 37.8 ps at TT (sign-off); 34 of 7,353 tree pins over at SS, worst 274.3 ps at a clone's input (make clock-slew); port-register skew 92.6 ps against 58.8 ps (400 of 692) | run 18 routed layout |
+| clock-pin slew | 60 ps at every pin of the tree at the slow corner (SDC) | register pins 37.8 ps at TT (sign-off); 34 of 7,353 tree pins over at SS, worst 369.5 ps at a clone's input (make clock-slew); port-register skew 94.9 ps against 58.8 ps (211 of 692) | run 18 |
 | routing | clean | router 0 markers in 10 iterations; signoff routing passes | run 18 |
-| LVS | clean | passes (metal and vias traced to pins; the kit has no device deck) | run 18 routed layout |
-| DRC | no class beyond a stock block's | passes (run 17: 0 judged markers on 71 of 352 windows, 28,768 in 16 rules that stock blocks break too, not judged) | run 18 routed layout |
-| static IR drop | within 3% per rail | passes (run 17: 2.10%, 14.7 mV, fed at the M9 pins) | run 18 routed layout |
-| scan shift | every chain | 9 chains pass | run 18 routed layout, make scan-shift |
+| LVS | clean | passes (metal and vias traced to pins; the kit has no device deck) | run 18 |
+| DRC | no class beyond a stock block's | passes (run 17: 0 judged markers on 71 of 352 windows, 28,768 in 16 rules that stock blocks break too, not judged) | run 18 |
+| static IR drop | within 3% per rail | passes (run 17: 2.10%, 14.7 mV, fed at the M9 pins) | run 18 |
+| scan shift | every chain | 9 chains pass | run 18, make scan-shift |
 | four-state simulation | no control output unknown after reset | passes (600 cycles) | make four-state on commit 1b8fee3 |
 
 Open items stand in signoff/pending. The design is flat, so flat timing
