@@ -21,11 +21,12 @@ RR-1 in doc/design_review.rst), the round-robin order takes a form that
 Icarus compiles, and the units' assertions wait for the synchronizer output
 (commit 0b97828). The outline is fixed at the frozen die, 212.72 x 153.08 um.
 
-Run 17 (commit ca2d281, runs/r06_first_signoff_frozen_rtl.rst) is the last
-run that reached GDS and the whole sign-off, on the RTL before those
-changes and without the ECO stage. Run 18 (runs/r07_closure_by_class.rst)
-takes the changed RTL and the closure changes of this round from a clean
-clone, ECO stage included: it placed at +9.3 ps, routed to no marker in ten
+Run 17 (commit ca2d281, runs/r06_first_signoff_frozen_rtl.rst) took the RTL
+before those changes to GDS without the ECO stage. Run 18
+(runs/r07_closure_by_class.rst) is ``make signoff FLOW_THREADS=12
+SIGNOFF_FLAGS=--record`` from a clean clone of commit 0b97828, which took
+commit 3695d35 at the clock tree after a stop there (no earlier stage's
+script differs), ECO stage included: it placed at +9.3 ps, routed to no marker in ten
 iterations, and its ECO stage rerouted 4,162 nets to no marker in seven.
 Its whole sign-off ended SIGNOFF OPEN with 25 checks passed and slack,
 clocks and electrical open on their pending rows (record written by
