@@ -133,10 +133,21 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
+# With insertion-delay handling on, the tree builder puts the clock gates on a
+# tree of their own, forks the registers onto a second net, and then delays
+# that net's root to match the gated branches: in run 18 a chain of its delay
+# buffers drove the register tree, whose first clone then read 370 ps of
+# slew, and the register tree arrived up to 196 ps after the gated trees of
+# the header loop. CTS_INSERTION_DELAY = 0 builds one tree with the gates
+# among its sinks; the gated branches are then balanced below.
+set tree_options {}
+if {!$::env(CTS_INSERTION_DELAY)} {
+  lappend tree_options -no_insertion_delay
+}
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -sink_clustering_buffer $::env(CTS_BUFFER) \
-  -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none {*}$tree_options
 
 # The sign-off driver on a clock port cannot drive the wire to a root buffer
 # at the centre within the clock slew limit, so a small buffer beside each
@@ -573,14 +584,14 @@ proc mean_arrival {iterms} {
 
 # A gate whose registers are early by more than the tolerance gets a buffer
 # before its clock pin, a round at a time. One that is late by more than a
-# buffer level's delay takes its clock from the level above.
+# buffer level's delay takes its clock from the level above, a level a round.
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [clock_source [$inst findITerm CLK]] eq "clk"} {
     lappend gates $inst
   }
 }
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   set ungated [mean_arrival [tree_sinks [[$block findBTerm clk] getNet]]]
   set delayed 0
@@ -595,7 +606,7 @@ for {set round 1} {$round <= 3} {incr round} {
         -load_pins [list [sta::find_pin [clock_pin_name [$gate findITerm CLK]]]] \
         -buffer_name clkdelay_$index -net_name clknet_delay_$index -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
       incr delayed
-    } elseif {$offset > $::env(CLOCK_LEVEL_DELAY) && $round == 1} {
+    } elseif {$offset > $::env(CLOCK_LEVEL_DELAY)} {
       lappend raised $gate
     }
   }

@@ -97,9 +97,46 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# the six enable pins of the header loop's all-ones decode, each on a tie-low cell
+# cells ahead of a net up to a depth, and the flops among them
+proc fanout_flops {net depth} {
+  set flops {}
+  set seen [dict create]
+  set nets [list $net]
+  for {set level 0} {$level <= $depth && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $seen $inst]} {
+          continue
+        }
+        dict set seen $inst 1
+        if {[[$inst getMaster] isSequential]} {
+          lappend flops [plain [$inst getName]]
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $flops
+}
+
+# The enable pins of the header loop's all-ones decode: revision A ties the
+# enable low, so each is the one load of a tie-low cell, inside the header
+# loop, ahead of the decoded header fields of the slots. The decode is made
+# once for each of the line's eight dwords (the header loop's decode
+# generate), and synthesis leaves one such pin for each: run 17's netlist
+# kept six, run 18's eight, so the count is checked against the dwords that
+# the pins reach rather than a fixed figure.
 set enable_pins {}
 set ties {}
+set reached {}
 foreach inst [$block getInsts] {
   if {![string match TIELO* [[$inst getMaster] getName]]} {
     continue
@@ -110,13 +147,33 @@ foreach inst [$block getInsts] {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] == 1 && [regexp {^header_loop\._\d+_$} [[[lindex $loads 0] getInst] getName]]} {
-    lappend enable_pins [lindex $loads 0]
-    lappend ties $inst
+  if {[llength $loads] != 1 || ![regexp {^header_loop\._\d+_$} [[[lindex $loads 0] getInst] getName]]} {
+    continue
   }
+  set load [lindex $loads 0]
+  set output "NULL"
+  foreach iterm [[$load getInst] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "NULL"} {
+    continue
+  }
+  set fields [lsearch -all -inline -regexp [fanout_flops $output 6] {^header_loop\.(slot\[\d+\]\.info|stage_info)\[}]
+  if {[llength $fields] == 0} {
+    continue
+  }
+  lappend enable_pins $load
+  lappend ties $inst
+  # the dword that a pin decodes, by the lowest field bit that it reaches
+  # (header_info_t holds 17 bits a dword)
+  set low [tcl::mathfunc::min {*}[lmap field $fields {regexp -inline {\d+(?=\]\$)} $field}]]
+  lappend reached [expr {$low / 17}]
 }
-if {[llength $enable_pins] != 6} {
-  utl::error FLW 702 "[llength $enable_pins] tied-low enable pins found in the header loop, six expected"
+set dwords [lsort -unique -integer $reached]
+if {[llength $enable_pins] == 0 || [llength $enable_pins] != [llength $dwords]} {
+  utl::error FLW 702 "[llength $enable_pins] tied-low enable pins found in the header loop for dwords {$dwords}: one for each decoded dword is needed"
 }
 foreach iterm $enable_pins {
   utl::info FLW 710 "enable pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -282,7 +339,7 @@ connect $merge B $read_net
 connect $merge Y $merged_net
 connect [$read_load getInst] [[$read_load getMTerm] getName] $merged_net
 
-# the enable into the header loop, buffered inside the fence beside the six gates
+# the enable into the header loop, buffered inside the fence beside its gates
 set x 0
 set y 0
 foreach iterm $enable_pins {
@@ -290,7 +347,8 @@ foreach iterm $enable_pins {
   incr x $cx
   incr y $cy
 }
-set buffer [add_cell BUFx4f_ASAP7_75t_L header_loop.fill_enable_buffer [list [expr {$x / 6}] [expr {$y / 6}]]]
+set count [llength $enable_pins]
+set buffer [add_cell BUFx4f_ASAP7_75t_L header_loop.fill_enable_buffer [list [expr {$x / $count}] [expr {$y / $count}]]]
 [$block findGroup header_loop] addInst $buffer
 set enable [add_net all_ones_filler]
 connect $buffer A $fill
