@@ -689,6 +689,45 @@ foreach net [$block getNets] {
 utl::info FLW 408 [format "%d port registers, mean arrival %.1f ps, %d early leaves delayed" \
   [dict size $port_registers] $mean [dict size $leaves]]
 
+# Raised gates and delay buffers load the upper nets after the slew repair:
+# on run 18's placed layout, seven raised tracker gates took a level-2 net of
+# the one-tree build to 14 loads over 118 um and 139 ps. The drivers of nets
+# that are now over the target are sized up, without clones, which would
+# move the balanced arrivals.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set sized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver "NULL"
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [get_property [sta::find_pin [clock_pin_name $iterm]] slew_max])}]
+      }
+    }
+    if {$worst <= $::env(CLOCK_SLEW_TARGET) || $driver eq "NULL"} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[dict exists $larger_buffer $master]} {
+      $driver swapMaster [$db findMaster [dict get $larger_buffer $master]]
+      incr sized
+    } elseif {[dict exists $larger_gate $master]} {
+      $driver swapMaster [$db findMaster [dict get $larger_gate $master]]
+      incr sized
+    }
+  }
+  utl::info FLW 410 "clock slew pass $pass after balancing: $sized drivers sized up"
+  if {$sized == 0} {
+    break
+  }
+}
+
 settle_fence
 estimate_parasitics -placement
 detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
