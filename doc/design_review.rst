@@ -46,7 +46,7 @@ Plan review
      - serious
      - A context keeps the grant for 256 cycles or until it waits, and the
        next context's first line is staged during the last packet.
-     - ``test=contexts`` (cycles per switch); ``test=workload``
+     - ``test=switch`` (cycles per switch); ``test=workload``
    * - DR-4
      - An INDIRECT_BUFFER packet early in a ring line reloads the window
        from the indirect queue while the fetcher refills the ring lines that
@@ -56,7 +56,7 @@ Plan review
      - A release pointer per queue frees a line only after the offset has
        left it, and the queue rewinds to it at a call, return or switch.
      - ``test=streams`` (calls and returns at several line positions);
-       ``test=contexts`` (switch in mid-line)
+       ``test=switch`` (switch in mid-line)
    * - DR-5
      - A fabric reset while the core samples a doorbell request clears the
        address and data that the core reads, so a wrong register can be

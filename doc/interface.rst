@@ -174,26 +174,26 @@ below names reads 0 and ignores writes, with an OKAY response. Every register
 is reset by ``rst_n`` to the value given. Fields are read-write (RW), read-only
 (RO) or write 1 to clear (W1C).
 
-================== ========= =========================================
-name               address   function
-================== ========= =========================================
-``CP_CTRL``        0x000     context enables
-``CP_STATUS``      0x004     context state, shadow clear
-``CP_ERROR``       0x008     sticky error bits
-``CP_ERROR_INFO``  0x00C     first AXI error: stream and response
-``CP_ERROR_ADDR``  0x010     first AXI error: address bits 31 to 0
-``CP_ERROR_ADDRH`` 0x014     first AXI error: address bits 39 to 32
-``CP_CREDIT_DROPS`` 0x018    dropped credit returns
-``CP_TEST``        0x01C     error injection
-``RING_BASE``      0x100+32r ring *r* base address bits 31 to 5
-``RING_BASEH``     0x104+32r ring *r* base address bits 39 to 32
-``RING_SIZE``      0x108+32r ring *r* size, log2 of lines
-``RING_WPTR``      0x10C+32r ring *r* write pointer, doorbell
-``RING_RPTR``      0x110+32r ring *r* read pointer
-shadow window      0x2000    context registers 0xA000 to 0xA3FF
-shadow window      0x3000    persistent registers 0x2C00 to 0x2CFF
-shadow window      0x3400    uconfig registers 0xC000 to 0xC0FF
-================== ========= =========================================
+=================== ========= =========================================
+name                address   function
+=================== ========= =========================================
+``CP_CTRL``         0x000     context enables
+``CP_STATUS``       0x004     context state, shadow clear
+``CP_ERROR``        0x008     sticky error bits
+``CP_ERROR_INFO``   0x00C     first AXI error: stream and response
+``CP_ERROR_ADDR``   0x010     first AXI error: address bits 31 to 0
+``CP_ERROR_ADDRH``  0x014     first AXI error: address bits 39 to 32
+``CP_CREDIT_DROPS`` 0x018     dropped credit returns
+``CP_TEST``         0x01C     error injection
+``RING_BASE``       0x100+32r ring *r* base address bits 31 to 5
+``RING_BASEH``      0x104+32r ring *r* base address bits 39 to 32
+``RING_SIZE``       0x108+32r ring *r* size, log2 of lines
+``RING_WPTR``       0x10C+32r ring *r* write pointer, doorbell
+``RING_RPTR``       0x110+32r ring *r* read pointer
+shadow window       0x2000    context registers 0xA000 to 0xA3FF
+shadow window       0x3000    persistent registers 0x2C00 to 0x2CFF
+shadow window       0x3400    uconfig registers 0xC000 to 0xC0FF
+=================== ========= =========================================
 
 Ring *r* is 0 for the graphics ring and 1 to ``NUM_COMPUTE`` for the compute
 rings. The ring registers of a compute ring that is not built read 0 and

@@ -18,19 +18,19 @@ resets, and the floorplan.
 Units
 -----
 
-=================== ====== =====================================================
-unit                clock  function
-=================== ====== =====================================================
-``cp_ahb_slave``    hclk   AHB-Lite slave, request and response crossing
-``cp_regs``         clk    registers, doorbells, shadow read requests
-``cp_fetcher``      clk    stream trackers, AR issue, R capture, queue fill
-``cp_prefetch_queue`` clk  one per stream, 64-line memory, fill and read slots
-``cp_stream_ctrl``  clk    active stream, calls and returns, context arbitration
-``cp_header_loop``  clk    16-dword window, next-header offset, payload extraction
-``cp_predicate``    clk    value fetch, masked compare, skip length, flags
-``cp_reg_splitter`` clk    range sort, two lanes, credit pool, shadows
-``cp_me_packer``    clk    256-bit beats, skid buffer on ``me_ready``
-=================== ====== =====================================================
+===================== ====== =====================================================
+unit                  clock  function
+===================== ====== =====================================================
+``cp_ahb_slave``      hclk   AHB-Lite slave, request and response crossing
+``cp_regs``           clk    registers, doorbells, shadow read requests
+``cp_fetcher``        clk    stream trackers, AR issue, R capture, queue fill
+``cp_prefetch_queue`` clk    one per stream, 64-line memory, fill and read slots
+``cp_stream_ctrl``    clk    active stream, calls and returns, context arbitration
+``cp_header_loop``    clk    16-dword window, next-header offset, payload extraction
+``cp_predicate``      clk    value fetch, masked compare, skip length, flags
+``cp_reg_splitter``   clk    range sort, two lanes, credit pool, shadows
+``cp_me_packer``      clk    256-bit beats, skid buffer on ``me_ready``
+===================== ====== =====================================================
 
 The memories, clock gates, synchronizers and reset copies sit behind the
 wrappers ``cp_sram_64x256``, ``cp_sram_256x34``, ``cp_clock_gate``,
@@ -367,16 +367,15 @@ three facing pairs against the south and east edges, with the splitter above
 them beside the register-bus pins. Every macro keeps a 2 um halo, and each
 channel between facing pins holds a soft placement blockage.
 
-=================== ======= ==================================================
-pins                edge    notes
-=================== ======= ==================================================
-``axi_*``           north   west and centre
-``ahb_*``           north   east of the AXI pins
-``rb_*``            east
-``me_*``            south
-clocks, resets,     west
-scan, ``test_mode``
-=================== ======= ==================================================
+========================================== ======= ================================
+pins                                       edge    notes
+========================================== ======= ================================
+``axi_*``                                  north   west and centre
+``hclk``, ``hresetn``, ``ahb_*``           north   east of the AXI pins
+``rb_*``                                   east
+``me_*``                                   south
+``clk``, ``rst_n``, ``test_mode``, scan    west
+========================================== ======= ================================
 
 Rails run on M1 and M2, straps on M5 and M6 at a 5.4 um pitch over the
 macros too, and the block's supply pins are M8 and M9 straps at a 21.6 um
