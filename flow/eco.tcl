@@ -29,36 +29,11 @@ proc cell_states {} {
 }
 set before [cell_states]
 
-# A clock net whose pins read over the target on the extracted parasitics
-# gets its driver sized up a step, as the tree's repair could not see the
-# routed wires. Clock cells are fixed since the tree, so the resized ones are
-# freed for legalization.
-set larger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
-  BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
-  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
-  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L]
-set sized 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver "NULL"
-  set worst 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      set name [string map {"\\\[" "\[" "\\\]" "\]"} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-      set worst [expr {max($worst, [get_property [sta::find_pin $name] slew_max])}]
-    }
-  }
-  if {$driver ne "NULL" && $worst > $::env(ECO_CLOCK_SLEW_TARGET) && [dict exists $larger [[$driver getMaster] getName]]} {
-    $driver swapMaster [[ord::get_db] findMaster [dict get $larger [[$driver getMaster] getName]]]
-    $driver setPlacementStatus PLACED
-    incr sized
-  }
-}
-utl::info FLW 603 "$sized clock drivers sized up over [set ::env(ECO_CLOCK_SLEW_TARGET)] ps"
+# The clock tree stays as it was routed. Run 18's ECO stage sized up three
+# clock drivers over 52 ps, and the router laid their nets anew: one of them
+# then read 370 ps of slew at the next buffer in sign-off, and the register
+# tree under it arrived 180 ps later, which took setup from -114.2 to -154.7
+# ps and hold from -41.5 to -59.4 ps against the routed layout.
 
 # Repair on the extracted parasitics. The margins leave room for the nets
 # that the router lays anew after it.

@@ -130,7 +130,6 @@ export ROUTE_ADJUSTMENT := 0.25
 export ROUTE_END_ITERATION := 16
 export ECO_SLEW_MARGIN := 20
 export ECO_CAP_MARGIN := 20
-export ECO_CLOCK_SLEW_TARGET := 52
 fill_cells := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS := $(addsuffix _ASAP7_75t_L,$(fill_cells)) $(addsuffix _ASAP7_75t_SL,$(fill_cells))
 export RC_RULES := $(KIT)/rcx_patterns.rules
