@@ -178,7 +178,10 @@ Plan review
        in detailed routing, and global routing reserves the double width.
        The spacing keeps the trunk's coupling as planned, and the width's
        lower resistance is given up, which the tree's slew repair and the
-       ECO stage's sizing cover.
+       ECO stage's sizing cover. Since commit d562c1a the ECO stage leaves
+       the tree as routed, because in run 18 the three clock drivers that
+       it sized had their nets rerouted and the register tree arrived 180
+       ps later; the tree's slew repair alone covers the width now.
      - runs 16 and 17 (0 router markers with the spacing rule); the
        clock-slew script on every final layout
    * - RB-1

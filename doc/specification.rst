@@ -386,7 +386,19 @@ crosses is covered by a hard placement blockage. Signals route on M2 to M7.
 
 The clock tree is built from a buffer beside each clock pin into a trunk
 with BUFx12 leaf drivers and one driver for each memory, taken from a leaf
-that no clock gate precedes. A clock gate whose registers spread over more
+that no clock gate precedes. It is one tree, whose sinks are the registers
+and the clock gates' clock pins together. The tree builder's other form
+puts the gates on a tree of their own and delays the registers' tree to
+match the gated branches; in run 18 that put a chain of its delay buffers
+at the root of the registers' tree, which then arrived up to 196 ps after
+the header loop's gated trees and gave the worst setup path. In the one
+tree, a gated branch arrives later than the registers around its gate, by
+the gate and the gated tree's levels. A gate whose registers arrive more
+than one buffer level (22 ps) after the mean of the ungated registers takes
+its clock from the level above, one level a round for up to five rounds,
+and a gate whose registers arrive more than 12 ps early gets a delay buffer
+before its clock pin. Drivers whose nets the raised gates load beyond the
+slew target are then sized up. A clock gate whose registers spread over more
 than 130 um (half perimeter) is cloned for each group of them before the
 tree is built, and each copy is placed at its group's centre. The registers
 of five of the six trackers spread over 190 to 270 um, since each follows the logic that it
