@@ -90,7 +90,22 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+
+# The router on the changed nets can stop on a pin that it finds no access
+# to (DRT-1231), on a net that repair did not touch: run 19's stopped so on
+# a scan enable pin in the header loop. Then every signal net loses its
+# wires and is routed again from its guides, in a process of its own, since
+# the stopped router leaves this one unfit to run again.
+write_db $out/eco_placed.odb
+if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1} message]} {
+  if {![string match *DRT-1231* $message] && ![string match *1231* $message]} {
+    error $message
+  }
+  utl::warn FLW 604 "detailed routing of the changed nets stopped ($message); the layout is routed again from its guides"
+  exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) -log $out/logs/eco_reroute.log flow/eco_reroute.tcl \
+    >@ stdout 2>@ stderr
+  exit
+}
 set report [open $reports/eco_drc.rpt]
 set markers [regexp -all {violation type} [read $report]]
 close $report

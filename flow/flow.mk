@@ -173,7 +173,7 @@ $(FLOW_OUT)/global_routed.odb: $(FLOW_OUT)/cts.odb flow/groute.tcl
 $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/global_routed.odb flow/route.tcl
 	$(call openroad_run,route)
 
-$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/extract.tcl flow/eco.tcl
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/extract.tcl flow/eco.tcl flow/eco_reroute.tcl
 	$(call openroad_run,eco)
 
 # The final views come from the ECO stage; FINISH_FROM=routed takes them from
