@@ -188,6 +188,11 @@ foreach iterm [$control_write getITerms] {
   if {![$iterm isOutputSignal]} {
     continue
   }
+  # the write is the NOR of the decode and the write's complement, so the
+  # decode is 1 for other addresses; any other gate leaves its sense unknown
+  if {![string match NOR2* [[[$iterm getInst] getMaster] getName]]} {
+    utl::error FLW 708 "context_enable_write is driven by [[[$iterm getInst] getMaster] getName], not a NOR2"
+  }
   foreach input [[$iterm getInst] getITerms] {
     if {![$input isInputSignal]} {
       continue
@@ -233,16 +238,48 @@ if {$core_reset eq ""} {
 }
 utl::info FLW 712 "core reset on [$core_reset getName]"
 
-# the read-back term of RING_BASE bit 8 of ring 1, which the new term joins
+# the read-back term of RING_BASE bit 8 of ring 1, which the new term joins.
+# Hold and repair buffers stand between the register and its term, and
+# between the terms and the response flop, so the cone is searched 16 cells
+# deep and the search passes through buffers: in run 18's layout the term
+# lay 8 cells deep, behind a hold buffer with two loads.
 set read_flop [find_inst {regs.xrdata\[8\]$*}]
 set read_term ""
-set read_cone [fanin_cells [pin_net $read_flop D] 8]
-foreach iterm [[$block findNet {regs.base_low\[30\]}] getITerms] {
-  if {[$iterm isInputSignal] && [lsearch $read_cone [$iterm getInst]] >= 0} {
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal]} {
-        set read_term [$output getNet]
+set read_cone [fanin_cells [pin_net $read_flop D] 16]
+# Each entry is a net and whether it carries the register's bit inverted.
+# Buffers keep the sense and inverters flip it; the first gate with more
+# than one input is the term, which is active low when the gate inverts.
+set nets [list [list [$block findNet {regs.base_low\[30\]}] 0]]
+set term_low 0
+while {[llength $nets] > 0} {
+  set nets [lassign $nets entry]
+  lassign $entry net inverted
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [lsearch $read_cone [$iterm getInst]] < 0} {
+      continue
+    }
+    set output "NULL"
+    foreach candidate [[$iterm getInst] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set output [$candidate getNet]
       }
+    }
+    if {$output eq "NULL"} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend nets [list $output $inverted]
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      lappend nets [list $output [expr {!$inverted}]]
+    } elseif {[regexp {^(AND|OR|AO|OA)\d} $master]} {
+      set read_term $output
+      set term_low $inverted
+    } elseif {[regexp {^(NAND|NOR|AOI|OAI)\d} $master]} {
+      set read_term $output
+      set term_low [expr {!$inverted}]
+    } else {
+      utl::error FLW 707 "read term of CP_CTRL bit 8 on $master, whose sense is not known"
     }
   }
 }
@@ -254,7 +291,8 @@ foreach iterm [$read_term getITerms] {
     set read_load $iterm
   }
 }
-utl::info FLW 713 "read term [$read_term getName] into [[$read_load getInst] getName]/[[$read_load getMTerm] getName]"
+utl::info FLW 713 "read term [$read_term getName] into [[$read_load getInst] getName]/[[$read_load getMTerm] getName],\
+ [expr {$term_low ? {active low} : {active high}}]"
 
 # two neighbours in a scan chain on the same leaf, which the new flop goes between
 set scan_before ""
@@ -288,8 +326,15 @@ set flop [add_cell SDFHx1_ASAP7_75t_L {regs.fill_enable$_SDFFE_PN0P_} $here]
 set invert [add_cell INVx2_ASAP7_75t_L regs.fill_enable_invert $here]
 set hold [add_cell OA21x2_ASAP7_75t_L regs.fill_enable_hold $here]
 set next [add_cell OA21x2_ASAP7_75t_L regs.fill_enable_next $here]
-set read [add_cell NOR2x1_ASAP7_75t_L regs.fill_enable_read [centre [$read_load getInst]]]
-set merge [add_cell OR2x2_ASAP7_75t_L regs.read_bit8_merge [centre [$read_load getInst]]]
+# An active-high term takes FILL_EN on the control register's address by an
+# OR; an active-low one takes its complement by an AND.
+if {$term_low} {
+  set read [add_cell OR2x2_ASAP7_75t_L regs.fill_enable_read [centre [$read_load getInst]]]
+  set merge [add_cell AND2x2_ASAP7_75t_L regs.read_bit8_merge [centre [$read_load getInst]]]
+} else {
+  set read [add_cell NOR2x1_ASAP7_75t_L regs.fill_enable_read [centre [$read_load getInst]]]
+  set merge [add_cell OR2x2_ASAP7_75t_L regs.read_bit8_merge [centre [$read_load getInst]]]
+}
 
 # inverters that the netlist may already hold
 if {$control_write_low eq ""} {
