@@ -218,3 +218,14 @@ DRC counts stay empty until routing is reached.
      - router 0; signoff drc passes
      - 17,648 with macros placed (57%)
      - r07_closure_by_class.rst
+   * - 19
+     - be6f0ad, each later stage at the commit that changed it, all at 2aa1701
+     - 3
+     - GDS with the ECO stage, the whole sign-off (SIGNOFF FAIL on stale pending rows; electrical open) and revision B
+     - +3.8 final (-68.4 routed, +2.1 at global route after repair)
+     - 0
+     - +0.4
+     - 0
+     - router 0; signoff drc passes
+     - 17,648 with macros placed (57%), 18,091 final (58%)
+     - r08_one_tree.rst
