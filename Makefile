@@ -67,7 +67,8 @@ revision-b-bench: $(revision_b_src)/design.json
 revision-b-synth: $(revision_b_src)/design.json
 	$(MAKE) synth FLOW_OUT=$(revision_b_synth) DESIGN_JSON=$(revision_b_src)/design.json REVISION_A_FLOW=$(REVISION_A_FLOW)
 
-$(revision_b_flow)/eco_revision_b.odb: $(REVISION_A_FLOW)/final.odb flow/eco_revision_b.tcl flow/platform.tcl
+$(revision_b_flow)/eco_revision_b.odb: $(REVISION_A_FLOW)/final.odb flow/eco_revision_b.tcl flow/eco_revision_b_timing.tcl \
+  flow/eco_route.tcl flow/platform.tcl
 	@mkdir -p $(revision_b_flow)/logs $(revision_b_flow)/reports
 	ln -sfn $(abspath $(REVISION_A_FLOW)/final.odb) $(revision_b_flow)/revision_a.odb
 	FLOW_OUT=$(revision_b_flow) FLOW_REPORTS=$(revision_b_flow)/reports \

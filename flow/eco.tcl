@@ -39,7 +39,14 @@ set before [cell_states]
 # that the router lays anew after it.
 remove_fillers
 global_route -start_incremental
+# The flow's SDC holds test_mode at 0, as the function mode does, so that
+# repair left its nets alone; sign-off still reads their slew, and run 19's
+# final layout missed the limit only there (a test_mode buffer's four loads
+# at the two reset synchronizers, 156 um apart, 377 ps at SS) and on one
+# scan enable branch. Slew repair sees test_mode free.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
   -sequence $::env(SETUP_REPAIR_MOVES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -91,24 +98,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# The router on the changed nets can stop on a pin that it finds no access
-# to (DRT-1231), on a net that repair did not touch: run 19's stopped so on
-# a scan enable pin in the header loop. Then every signal net loses its
-# wires and is routed again from its guides, in a process of its own, since
-# the stopped router leaves this one unfit to run again.
-write_db $out/eco_placed.odb
-if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1} message]} {
-  if {![string match *DRT-1231* $message] && ![string match *1231* $message]} {
-    error $message
-  }
-  utl::warn FLW 604 "detailed routing of the changed nets stopped ($message); the layout is routed again from its guides"
+# The router on the changed nets runs in a process of its own (route_eco in
+# flow/platform.tcl), which writes eco.odb. If it cannot finish, every signal
+# net of the legalized layout is routed again from its guides, as in run 19,
+# whose in-process router stopped on a pin without an access point.
+if {[catch {route_eco eco $reports/eco_drc.rpt} message]} {
+  utl::warn FLW 604 "routing of the changed nets did not finish ($message); the layout is routed again from its guides"
   exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) -log $out/logs/eco_reroute.log flow/eco_reroute.tcl \
     >@ stdout 2>@ stderr
-  exit
 }
-set report [open $reports/eco_drc.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
-utl::info FLW 602 "$markers router markers after the ECO stage's routing"
-
-write_db $out/eco.odb

@@ -449,12 +449,6 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco_re
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-detailed_route -output_drc $reports/eco_revision_b_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-set report [open $reports/eco_revision_b_drc.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
-utl::info FLW 720 "$markers router markers after routing the revision B nets"
-
 # cells added, removed, resized and moved against revision A
 set added 0
 set resized 0
@@ -478,24 +472,15 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 721 "revision B: $added cells added, [llength $ties] removed, $resized resized, $moved moved"
 
-write_db $out/eco_revision_b.odb
+# the router on the changed nets, in a process of its own, which writes
+# eco_revision_b.odb
+set attempts [route_eco eco_revision_b $reports/eco_revision_b_drc.rpt]
+set report [open $reports/eco_revision_b_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+utl::info FLW 720 "$markers router markers after routing the revision B nets ($attempts routing attempts)"
 
-# timing of the new paths and of the header loop on the extracted wires
-set_cut_resistance
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $out/eco_revision_b.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco_revision_b.spef
-}
-set timing $reports/eco_revision_b_timing.txt
-report_checks -path_delay max -corner slow -to {regs.fill_enable$_SDFFE_PN0P_/D} -format full_clock_expanded > $timing
-report_checks -path_delay min -corner fast -to {regs.fill_enable$_SDFFE_PN0P_/D} >> $timing
-report_checks -path_delay max -corner slow -through header_loop.fill_enable_buffer/Y -format full_clock_expanded >> $timing
-report_checks -path_delay min -corner fast -through header_loop.fill_enable_buffer/Y >> $timing
-report_checks -path_delay max -corner slow -through regs.read_bit8_merge/Y -format full_clock_expanded >> $timing
-report_checks -path_delay min -corner fast -through regs.read_bit8_merge/Y >> $timing
-report_checks -path_delay max -corner slow -from [get_cells header_loop.offset*] -to [get_cells header_loop.offset*] \
-  -format full_clock_expanded >> $timing
-report_checks -path_delay max -corner slow -to [get_cells header_loop.offset*] >> $timing
-report_corner_slack eco_revision_b
+# timing of the new paths and of the header loop on the extracted wires, from
+# the routed layout
+exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) -log $out/logs/eco_revision_b_timing.log \
+  flow/eco_revision_b_timing.tcl >@ stdout 2>@ stderr

@@ -130,6 +130,7 @@ export ROUTE_ADJUSTMENT := 0.25
 export ROUTE_END_ITERATION := 16
 export ECO_SLEW_MARGIN := 20
 export ECO_CAP_MARGIN := 20
+export ECO_ROUTE_ATTEMPTS := 4
 fill_cells := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS := $(addsuffix _ASAP7_75t_L,$(fill_cells)) $(addsuffix _ASAP7_75t_SL,$(fill_cells))
 export RC_RULES := $(KIT)/rcx_patterns.rules
@@ -173,7 +174,7 @@ $(FLOW_OUT)/global_routed.odb: $(FLOW_OUT)/cts.odb flow/groute.tcl
 $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/global_routed.odb flow/route.tcl
 	$(call openroad_run,route)
 
-$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/extract.tcl flow/eco.tcl flow/eco_reroute.tcl
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_reroute.tcl
 	$(call openroad_run,eco)
 
 # The final views come from the ECO stage; FINISH_FROM=routed takes them from

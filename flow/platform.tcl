@@ -139,3 +139,45 @@ proc set_cut_resistance {} {
   }
   close $settings
 }
+
+# Detailed routing of an ECO's changed nets, in a process of its own
+# (flow/eco_route.tcl) that reads the legalized layout and writes the routed
+# one. On a routed layout the router can stop on a pin of a net that nobody
+# touched, which it finds no access point to (DRT-1231): runs 19's ECO stage
+# and revision B's ECO stopped so on the same scan enable pin in the header
+# loop. The nets of that pin's cell then lose their wires too, and the
+# router runs again, up to ECO_ROUTE_ATTEMPTS times. A stopped router leaves
+# its process unfit to run again, hence the process of its own.
+proc route_eco {name drc} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
+    write_db $::out/${name}_placed.odb
+    set log $::out/logs/${name}_route_$attempt.log
+    set ::env(ECO_ROUTE_IN) ${name}_placed.odb
+    set ::env(ECO_ROUTE_OUT) $name.odb
+    set ::env(ECO_ROUTE_DRC) $drc
+    if {![catch {exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) -log $log flow/eco_route.tcl \
+                   >@ stdout 2>@ stderr} message]} {
+      return $attempt
+    }
+    set text [read [set file [open $log]]]
+    close $file
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+      error "the ECO router stopped: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "the ECO router stopped on $inst_name/$pin_name, which the layout does not hold"
+    }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    utl::warn FLW 606 "routing attempt $attempt stopped without access to $inst_name/$pin_name; $cleared nets of that cell are routed again"
+  }
+  error "the ECO router stopped in all $::env(ECO_ROUTE_ATTEMPTS) attempts"
+}
