@@ -398,7 +398,9 @@ than one buffer level (22 ps) after the mean of the ungated registers takes
 its clock from the level above, one level a round for up to five rounds,
 and a gate whose registers arrive more than 12 ps early gets a delay buffer
 before its clock pin. Drivers whose nets the raised gates load beyond the
-slew target are then sized up. A clock gate whose registers spread over more
+slew target are then sized up. Leaves hold up to 15 registers within 25 um
+rather than 30: with leaves of 30, a trial on run 18's placed layout
+read 62 ps less setup slack before repair (run 19 of the run records). A clock gate whose registers spread over more
 than 130 um (half perimeter) is cloned for each group of them before the
 tree is built, and each copy is placed at its group's centre. The registers
 of five of the six trackers spread over 190 to 270 um, since each follows the logic that it

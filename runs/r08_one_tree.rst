@@ -216,3 +216,53 @@ FINISH_FROM=routed`` and ``signoff run`` at 3 threads, without
 ``--record``) read setup -68.4 ps at SS (14 endpoints, TNS -0.35 ns), hold
 -4.2 ps at FF (45 endpoints), the same 5 slew misses (381 ps) and the clocks
 passing.
+
+Revision B on run 19
+--------------------
+
+``make signoff`` builds revision B after revision A's checks. In run 19 the
+patched bench passed (16 of 16; header rate 1.00 with ``FILL_EN`` set, also
+over all-ones headers), and revision B's ECO found its anchors on run 19's
+final layout (eight enable pins of the all-ones decode, the read-back term
+active low behind a hold buffer, the scan neighbours ``regs.base_low[87]``
+and ``[88]``), added 7 cells and removed the 8 tie cells, with no cell moved
+or resized. Its router then stopped as the ECO stage's had, on the same pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin header_loop.slot\[1\].data\[68\]$_DFF_P_/SE does not have access point
+   Error: eco_revision_b.tcl, 452 DRT-1231
+
+That pin's net is not among the 16 nets that the ECO changed, so the stop
+comes from the router's incremental pin access on a routed layout, not from
+the change. Commit 5832435 runs an ECO's router in a process of its own
+(``route_eco`` in flow/platform.tcl, flow/eco_route.tcl); when it stops on a
+pin without an access point, the nets of that pin's cell lose their wires
+and the router runs again, up to four times, and the ECO stage falls back to
+the full reroute after that. ``make revision-b FLOW_THREADS=8`` in run 19's
+clone, at that commit and on run 19's final layout, then stopped once on the
+same pin, cleared the cell's 5 nets, and the second attempt went through
+the pin access and its first iteration (193 markers).
+
+The electrical misses: a trial
+------------------------------
+
+Commit 5832435 also lets the ECO stage's slew repair see ``test_mode`` free
+(``unset_case_analysis`` around ``repair_design``), which holds four of the
+five slew misses. A trial ran the ECO stage with that change on run 19's
+routed layout (a clone with run 19's databases to routing, 10 threads). Its
+repair found 75 slew misses on the extracted parasitics (run 19: 74) and
+inserted 87 buffers in 69 nets (run 19: 86 in 68). Its router stopped on
+the same pin (DRT-1231), and its full reroute of 47,320 nets was in its
+third iteration (18,041, 2,860 and 2,203 markers) when it was stopped, to
+give the cores to revision B. The trial has no final layout, so the fix is
+not judged yet.
+It reached no marker in four iterations (193, 25, 14, 0). The layout then
+read setup +3.7 ps at SS and hold +0.4 ps at FF on the flow's extraction
+(build/revision_b/flow/reports/eco_revision_b_timing.txt: the header loop
+stays one cycle at 850 MHz, with the offset registers' loop at +72.3 ps and
+the worst path into them at +28.7 ps at SS, and the path through the new
+enable buffer at +543.2 ps), the
+count script read 7 cells added, 8 removed, none resized or moved (7 against
+the limit of 400), and scan shift passed through all nine chains of
+revision B's netlist.
