@@ -266,3 +266,37 @@ enable buffer at +543.2 ps), the
 count script read 7 cells added, 8 removed, none resized or moved (7 against
 the limit of 400), and scan shift passed through all nine chains of
 revision B's netlist.
+
+Revision B's sign-off (``make revision-b`` runs ``signoff run
+signoff/cp_parser_eco.toml`` in the patched copy, here without
+``--record``) ended:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  goals        9 of 9 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for cp_parser_eco: run once with --record, and commit it
+   SIGNOFF FAIL cp_parser_eco (not signed off): 27 passed; failed: electrical, record
+
+The electrical misses are revision A's five pins, which the ECO leaves as
+they are; signoff/pending now holds a row for them under revision B's
+configuration too. Power reads 82.4 mW.
+
+Not run or not met
+------------------
+
+* Run 19 is not one ``make signoff`` of one commit from a clean checkout:
+  its clone took later commits before the stages that they changed, and
+  revision B was judged by a second ``make revision-b`` in the same clone at
+  commit 5832435 after the first stopped on DRT-1231.
+* Electrical (5 pins) and the clock-slew script (100 tree pins) are open, on
+  their pending rows. The ECO stage with ``test_mode`` free has no final
+  figure.
+* No full run has used commit 5832435's ECO routing (router in a process
+  of its own, with retries); only revision B's ECO has.
+* Revision B's figures are not in runs/signoff.csv, and its views were not
+  written. Release 1.0 is not made.
