@@ -84,6 +84,14 @@ revision-b-count: revision-b-finish
 revision-b-scan-shift: revision-b-finish
 	$(MAKE) scan-shift FLOW_OUT=$(revision_b_flow) FINISH_FROM=eco_revision_b REVISION_A_FLOW=$(REVISION_A_FLOW)
 
+# The record check reads runs/signoff.csv from the project root, which for
+# revision B is the copy: the checkout's record goes in, and with --record the
+# copy's record, which then holds revision B's rows too, comes back.
 revision-b-signoff: revision-b-synth revision-b-finish
+	mkdir -p $(revision_b_src)/runs
+	cp runs/signoff.csv $(revision_b_src)/runs/signoff.csv
 	cd $(revision_b_src) && signoff run signoff/cp_parser_eco.toml -j $(FLOW_THREADS) $(revision_b_vars) $(SIGNOFF_FLAGS) \
-	  --out $(revision_b_signoff)/full
+	  --out $(revision_b_signoff)/full; \
+	status=$$?; \
+	case " $(SIGNOFF_FLAGS) " in *" --record "*) cp $(revision_b_src)/runs/signoff.csv runs/signoff.csv;; esac; \
+	exit $$status

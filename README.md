@@ -42,7 +42,10 @@ Its --record figures are in runs/signoff.csv. Scan shift, four-state and the
 final floorplan check pass, and the clock-slew script fails with 100 tree
 pins over 60 ps. Since run 19, commit 5832435 runs the ECO stage's router
 in a process of its own with a retry on such a stop, and lets its slew
-repair see test_mode free; no full run has used that commit yet.
+repair see test_mode free; no full run has used that commit yet. The
+electrical rows of signoff/pending are out from commit 5832435's successor
+on: run 20, one clean run of a single commit, judges that fix, and its
+record says whether the rows come back.
 
 Revision B is built by make from revision A's final layout as an ECO
 (eco/, flow/eco_revision_b.tcl, signoff/cp_parser_eco.toml). Within run 19
