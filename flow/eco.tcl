@@ -46,10 +46,65 @@ global_route -start_incremental
 # scan enable branch. Slew repair sees test_mode free.
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# Slew repair judges a net by its own estimate of the wire. A net that it
+# left alone keeps its extracted parasitics, and a load that still reads
+# over the limit on them gets a buffer halfway between its driver and it: in
+# the ECO stage on run 19's routed layout, a scan enable branch from a
+# repeater at the header loop to a tracker's split clock gate 144 um away
+# read 358 ps at SS before and after repair, and was the only pin left over
+# the 320 ps limit.
+report_check_types -max_slew -violators > $reports/eco_slew_left.txt
+set left_over [dict create]
+set file [open $reports/eco_slew_left.txt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      utl::warn FLW 609 "slew report names $name, which is no pin"
+    } elseif {[get_property $pin direction] eq "input"} {
+      dict lappend left_over [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+  }
+}
+close $file
+set micron [$block getDbUnitsPerMicron]
+set index 0
+dict for {net_name pins} $left_over {
+  set driver "NULL"
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    utl::warn FLW 607 "slew over the limit on $net_name, which no cell drives, left as it is"
+    continue
+  }
+  lassign [$driver getAvgXY] placed x y
+  set load_x 0
+  set load_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] placed px py
+    incr load_x $px
+    incr load_y $py
+  }
+  set x [expr {($x + double($load_x) / [llength $pins]) / 2 / $micron}]
+  set y [expr {($y + double($load_y) / [llength $pins]) / 2 / $micron}]
+  incr index
+  insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net_name -load_pins $pins \
+    -buffer_name eco_slew_repeater_$index -net_name eco_slew_net_$index -location [list $x $y]
+}
+utl::info FLW 608 "[dict size $left_over] nets over the slew limit on extracted parasitics after slew repair; $index halfway buffers"
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
   -sequence $::env(SETUP_REPAIR_MOVES)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+# Hold on the final layout came out about 10 ps below this repair's own
+# figure on a few paths, after legalization and routing: +10.0 ps here, and
+# -0.4 ps at FF in sign-off on run 19's routed layout (a capture register
+# into a memory's write data), so the ECO stage repairs hold to a margin of
+# its own.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 join_fence header_loop
 
 # Cells that repair left alone are locked while the new and resized ones are

@@ -42,10 +42,16 @@ Its --record figures are in runs/signoff.csv. Scan shift, four-state and the
 final floorplan check pass, and the clock-slew script fails with 100 tree
 pins over 60 ps. Since run 19, commit 5832435 runs the ECO stage's router
 in a process of its own with a retry on such a stop, and lets its slew
-repair see test_mode free; no full run has used that commit yet. The
-electrical rows of signoff/pending are out from commit 5832435's successor
-on: run 20, one clean run of a single commit, judges that fix, and its
-record says whether the rows come back.
+repair see test_mode free. Run 20, a clean run of commit 567fecf, was
+stopped in its detailed routing: its stages up to global routing repeated
+run 19's figures exactly, and the ECO stage of that commit, run alone on run
+19's routed layout at the same 12 threads, left one pin over the slew limit
+(a scan enable branch, 358 ps at SS) and one hold miss of 0.4 ps at FF (into
+a memory's write data) in sign-off. The ECO stage now buffers halfway a net
+whose load is still over the limit on its extracted parasitics after slew
+repair, and repairs hold to a margin of 20 ps; run 21 judges that. The
+electrical rows are out of signoff/pending for it, and its record says
+whether they come back.
 
 Revision B is built by make from revision A's final layout as an ECO
 (eco/, flow/eco_revision_b.tcl, signoff/cp_parser_eco.toml). Within run 19
