@@ -242,23 +242,8 @@ and the router runs again, up to four times, and the ECO stage falls back to
 the full reroute after that. ``make revision-b FLOW_THREADS=8`` in run 19's
 clone, at that commit and on run 19's final layout, then stopped once on the
 same pin, cleared the cell's 5 nets, and the second attempt went through
-the pin access and its first iteration (193 markers).
-
-The electrical misses: a trial
-------------------------------
-
-Commit 5832435 also lets the ECO stage's slew repair see ``test_mode`` free
-(``unset_case_analysis`` around ``repair_design``), which holds four of the
-five slew misses. A trial ran the ECO stage with that change on run 19's
-routed layout (a clone with run 19's databases to routing, 10 threads). Its
-repair found 75 slew misses on the extracted parasitics (run 19: 74) and
-inserted 87 buffers in 69 nets (run 19: 86 in 68). Its router stopped on
-the same pin (DRT-1231), and its full reroute of 47,320 nets was in its
-third iteration (18,041, 2,860 and 2,203 markers) when it was stopped, to
-give the cores to revision B. The trial has no final layout, so the fix is
-not judged yet.
-It reached no marker in four iterations (193, 25, 14, 0). The layout then
-read setup +3.7 ps at SS and hold +0.4 ps at FF on the flow's extraction
+the pin access and its first iteration (193 markers). It reached no marker
+in four iterations (193, 25, 14, 0). The layout then read setup +3.7 ps at SS and hold +0.4 ps at FF on the flow's extraction
 (build/revision_b/flow/reports/eco_revision_b_timing.txt: the header loop
 stays one cycle at 850 MHz, with the offset registers' loop at +72.3 ps and
 the worst path into them at +28.7 ps at SS, and the path through the new
@@ -285,6 +270,20 @@ signoff/cp_parser_eco.toml`` in the patched copy, here without
 The electrical misses are revision A's five pins, which the ECO leaves as
 they are; signoff/pending now holds a row for them under revision B's
 configuration too. Power reads 82.4 mW.
+
+The electrical misses: a trial
+------------------------------
+
+Commit 5832435 also lets the ECO stage's slew repair see ``test_mode`` free
+(``unset_case_analysis`` around ``repair_design``), which holds four of the
+five slew misses. A trial ran the ECO stage with that change on run 19's
+routed layout (a clone with run 19's databases to routing, 10 threads). Its
+repair found 75 slew misses on the extracted parasitics (run 19: 74) and
+inserted 87 buffers in 69 nets (run 19: 86 in 68). Its router stopped on
+the same pin (DRT-1231), and its full reroute of 47,320 nets was in its
+third iteration (18,041, 2,860 and 2,203 markers) when it was stopped, to
+give the cores to revision B. The trial has no final layout, so the fix is
+not judged yet.
 
 Not run or not met
 ------------------
