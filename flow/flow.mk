@@ -132,6 +132,9 @@ export ECO_SLEW_MARGIN := 20
 export ECO_CAP_MARGIN := 20
 export ECO_HOLD_MARGIN := 20
 export ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_L
+export ECO_VT_SETUP_MARGIN := 2
+export ECO_VT_HOLD_MARGIN := 2
+export ECO_VT_ROUNDS := 10
 export ECO_ROUTE_ATTEMPTS := 4
 fill_cells := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS := $(addsuffix _ASAP7_75t_L,$(fill_cells)) $(addsuffix _ASAP7_75t_SL,$(fill_cells))
@@ -179,10 +182,13 @@ $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/global_routed.odb flow/route.tcl
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_reroute.tcl
 	$(call openroad_run,eco)
 
-# The final views come from the ECO stage; FINISH_FROM=routed takes them from
-# the routed database instead, for a run whose ECO stage cannot be completed,
-# and the run's record must then say so.
-export FINISH_FROM ?= eco
+$(FLOW_OUT)/eco_vt.odb: $(FLOW_OUT)/eco.odb flow/eco_vt.tcl flow/extract.tcl
+	$(call openroad_run,eco_vt)
+
+# The final views come from the ECO stage's last round; FINISH_FROM=routed
+# takes them from the routed database instead, for a run whose ECO stage
+# cannot be completed, and the run's record must then say so.
+export FINISH_FROM ?= eco_vt
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/$(FINISH_FROM).odb flow/finish.tcl flow/gds.py
 	$(call openroad_run,finish)
 	klayout -zz -rd tech=$(LAYER_MAP) -rd layout_def=$(FLOW_OUT)/final.def -rd out=$@ \
