@@ -368,6 +368,38 @@ proc clone_clock_driver {driver loads} {
   }
 }
 
+# A net whose loads are clock buffers spread too far for its driver, with no
+# clone or size left, gets a level of its own below the driver: one buffer at
+# the centre of each group of its loads. Its parent net keeps its load, where
+# a clone would add one there; every sink below the net gets the same level.
+proc insert_clock_level {net driver loads} {
+  set block [ord::get_db_block]
+  set master [$driver getMaster]
+  if {![string match BUF* [$master getName]]} {
+    set master [[ord::get_db] findMaster $::env(CLOCK_LEVEL_BUFFER)]
+  }
+  foreach entry [cluster_loads $loads $::env(CLOCK_LEVEL_FANOUT) $::env(CLOCK_SPLIT_SPAN)] {
+    lassign $entry centre group
+    set index [incr ::clock_clones]
+    set buffer [odb::dbInst_create $block $master clkbuf_level_$index]
+    $buffer setLocation {*}$centre
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set level_net [odb::dbNet_create $block clknet_level_$index]
+    $level_net setSigType CLOCK
+    [$buffer findITerm Y] connect $level_net
+    foreach load $group {
+      set iterm [lindex $load 3]
+      $iterm disconnect
+      $iterm connect $level_net
+    }
+    if {[$driver getGroup] ne "NULL"} {
+      [$driver getGroup] addInst $buffer
+    }
+  }
+  dict set ::clock_levelled [$net getName] 1
+}
+
 # The trunk from a clock pin to the tree's roots is long, so it gets a
 # repeater halfway to its loads, which delays every register alike.
 proc insert_trunk_repeater {net driver loads} {
@@ -419,6 +451,7 @@ utl::info FLW 407 "$removed far dummy loads removed"
 
 set ::clock_clones 0
 set ::clock_cloned [dict create]
+set ::clock_levelled [dict create]
 set ::clock_trunk_repeaters {}
 set larger_buffer [dict create BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
 set larger_gate [dict create ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
@@ -427,10 +460,12 @@ set micron [$block getDbUnitsPerMicron]
 detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
 for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
   estimate_parasitics -placement
-  set repairs [dict create cloned 0 sized 0 repeated 0 moved 0 left 0 waiting 0]
+  set repairs [dict create cloned 0 sized 0 repeated 0 moved 0 levelled 0 left 0 waiting 0]
   set over {}
   set clones {}
   set swaps {}
+  set levels {}
+  set worst_of [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -472,6 +507,7 @@ for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
       dict incr repairs waiting
       continue
     }
+    dict set worst_of $net $worst
     lappend over [list $net $driver $loads $leaf]
   }
   foreach entry $over {
@@ -526,6 +562,11 @@ for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
     } elseif {[dict exists $larger_buffer $master]} {
       lappend swaps [list $driver [dict get $larger_buffer $master]]
       dict incr repairs sized
+    } elseif {$::env(CLOCK_LEVELS) && !$leaf && [llength $loads] > $::env(CLOCK_LEVEL_FANOUT)
+              && ![dict exists $::clock_levelled [$net getName]]
+              && [dict get $worst_of $net] > $::env(CLOCK_LEVEL_SLEW)} {
+      lappend levels [list $net $driver $loads]
+      dict incr repairs levelled
     } else {
       dict incr repairs left
       utl::warn FLW 405 "clock net [$net getName] over the slew target with no repair left"
@@ -540,13 +581,18 @@ for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
   foreach entry $clones {
     clone_clock_driver {*}$entry
   }
+  foreach entry $levels {
+    insert_clock_level {*}$entry
+  }
   settle_fence
   estimate_parasitics -placement
   utl::info FLW 403 "clock slew pass $pass: [dict get $repairs cloned] drivers cloned,\
  [dict get $repairs sized] sized up, [dict get $repairs moved] leaf drivers moved,\
- [dict get $repairs repeated] trunk repeaters, [dict get $repairs waiting] waiting, [dict get $repairs left] left over"
+ [dict get $repairs repeated] trunk repeaters, [dict get $repairs levelled] levels added, [dict get $repairs waiting] waiting,\
+ [dict get $repairs left] left over"
   detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
-  if {[dict get $repairs cloned] + [dict get $repairs sized] + [dict get $repairs repeated] + [dict get $repairs moved] == 0} {
+  if {[dict get $repairs cloned] + [dict get $repairs sized] + [dict get $repairs repeated] + [dict get $repairs moved]
+      + [dict get $repairs levelled] == 0} {
     break
   }
 }
@@ -591,51 +637,56 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
-  estimate_parasitics -placement
-  set ungated [mean_arrival [tree_sinks [[$block findBTerm clk] getNet]]]
-  set delayed 0
-  set raised {}
-  foreach gate $gates {
-    set offset [expr {[mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]]] - $ungated}]
-    set clock_net [[$gate findITerm CLK] getNet]
-    if {$offset < -$::env(CLOCK_BALANCE_TOLERANCE)} {
-      lassign [$gate getLocation] x y
-      set index [incr ::clock_clones]
-      insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [$clock_net getName] \
-        -load_pins [list [sta::find_pin [clock_pin_name [$gate findITerm CLK]]]] \
-        -buffer_name clkdelay_$index -net_name clknet_delay_$index -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
-      incr delayed
-    } elseif {$offset > $::env(CLOCK_LEVEL_DELAY)} {
-      lappend raised $gate
-    }
-  }
-  foreach net [$block getNets] {
-    if {[string match clknet_delay_* [$net getName]]} {
-      $net setSigType CLOCK
-    }
-  }
-  foreach gate $raised {
-    set clock_pin [$gate findITerm CLK]
-    set driver "NULL"
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+proc balance_gates {} {
+  global block gates micron
+  for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+    set ungated [mean_arrival [tree_sinks [[$block findBTerm clk] getNet]]]
+    set delayed 0
+    set raised {}
+    foreach gate $gates {
+      set offset [expr {[mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]]] - $ungated}]
+      set clock_net [[$gate findITerm CLK] getNet]
+      if {$offset < -$::env(CLOCK_BALANCE_TOLERANCE)} {
+        lassign [$gate getLocation] x y
+        set index [incr ::clock_clones]
+        insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [$clock_net getName] \
+          -load_pins [list [sta::find_pin [clock_pin_name [$gate findITerm CLK]]]] \
+          -buffer_name clkdelay_$index -net_name clknet_delay_$index -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+        incr delayed
+      } elseif {$offset > $::env(CLOCK_LEVEL_DELAY)} {
+        lappend raised $gate
       }
     }
-    if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
-      set upper [[$driver findITerm A] getNet]
-      if {[llength [$upper getBTerms]] == 0 && ![string match *_trunk* [$upper getName]]} {
-        $clock_pin disconnect
-        $clock_pin connect $upper
+    foreach net [$block getNets] {
+      if {[string match clknet_delay_* [$net getName]]} {
+        $net setSigType CLOCK
       }
     }
-  }
-  utl::info FLW 406 "clock balance round $round: $delayed gates delayed, [llength $raised] raised a level"
-  if {$delayed + [llength $raised] == 0} {
-    break
+    foreach gate $raised {
+      set clock_pin [$gate findITerm CLK]
+      set driver "NULL"
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+        set upper [[$driver findITerm A] getNet]
+        if {[llength [$upper getBTerms]] == 0 && ![string match *_trunk* [$upper getName]]} {
+          $clock_pin disconnect
+          $clock_pin connect $upper
+        }
+      }
+    }
+    utl::info FLW 406 "clock balance round $round: $delayed gates delayed, [llength $raised] raised a level"
+    if {$delayed + [llength $raised] == 0} {
+      break
+    }
   }
 }
+balance_gates
+
 # Registers on port paths must stay near the mean arrival, since the port
 # budgets count from it: run 17's fetcher.axi_araddr[37] was 65 ps early.
 # The leaf of an early one gets a delay buffer before it.
@@ -694,38 +745,84 @@ utl::info FLW 408 [format "%d port registers, mean arrival %.1f ps, %d early lea
 # the one-tree build to 14 loads over 118 um and 139 ps. The drivers of nets
 # that are now over the target are sized up, without clones, which would
 # move the balanced arrivals.
-for {set pass 1} {$pass <= 3} {incr pass} {
-  estimate_parasitics -placement
-  set sized 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver "NULL"
-    set worst 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        set worst [expr {max($worst, [get_property [sta::find_pin [clock_pin_name $iterm]] slew_max])}]
+proc size_after_balancing {levels_allowed} {
+  global block db larger_buffer larger_gate
+  set levelled 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set sized 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver "NULL"
+      set worst 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          set worst [expr {max($worst, [get_property [sta::find_pin [clock_pin_name $iterm]] slew_max])}]
+        }
+      }
+      if {$worst <= $::env(CLOCK_SLEW_TARGET) || $driver eq "NULL"} {
+        continue
+      }
+      set master [[$driver getMaster] getName]
+      if {[dict exists $larger_buffer $master]} {
+        $driver swapMaster [$db findMaster [dict get $larger_buffer $master]]
+        incr sized
+      } elseif {[dict exists $larger_gate $master]} {
+        $driver swapMaster [$db findMaster [dict get $larger_gate $master]]
+        incr sized
+      } elseif {$levels_allowed && $worst > $::env(CLOCK_LEVEL_SLEW) && ![dict exists $::clock_levelled [$net getName]]} {
+        set loads {}
+        set leaf 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && ![dummy_load [$iterm getInst]]} {
+            if {![clock_cell [$iterm getInst]]} {
+              set leaf 1
+            }
+            lassign [$iterm getAvgXY] placed x y
+            lappend loads [list "" $x $y $iterm]
+          }
+        }
+        if {!$leaf && [llength $loads] > $::env(CLOCK_LEVEL_FANOUT)} {
+          insert_clock_level $net $driver $loads
+          incr sized
+          incr levelled
+        }
       }
     }
-    if {$worst <= $::env(CLOCK_SLEW_TARGET) || $driver eq "NULL"} {
-      continue
-    }
-    set master [[$driver getMaster] getName]
-    if {[dict exists $larger_buffer $master]} {
-      $driver swapMaster [$db findMaster [dict get $larger_buffer $master]]
-      incr sized
-    } elseif {[dict exists $larger_gate $master]} {
-      $driver swapMaster [$db findMaster [dict get $larger_gate $master]]
-      incr sized
+    utl::info FLW 410 "clock slew pass $pass after balancing: $sized drivers sized up or levelled"
+    if {$sized == 0} {
+      break
     }
   }
-  utl::info FLW 410 "clock slew pass $pass after balancing: $sized drivers sized up"
-  if {$sized == 0} {
-    break
+  foreach net [$block getNets] {
+    if {[string match clknet_level_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
   }
+  utl::info FLW 411 "$levelled levels added after balancing"
+  return $levelled
+}
+# On run 19's placed layout, this sizing left the header loop's gated roots
+# and two upper nets of the register tree at 73 to 95 ps on placement
+# estimates (90 to 137 ps routed): each holds 8 to 16 BUFx16f loads over up
+# to 110 um, which no single driver brings under 60 ps. With CLOCK_LEVELS =
+# 1, such a net gets a level of its own, once; the gates are then balanced
+# again, and the nets that this pushes over the target are sized up. A
+# second round of levels was tried there: it put a level on an upper net of
+# the register tree, whose registers then arrived 25 ps after the others,
+# and left as many pins over 60 ps. CLOCK_LEVELS is 0 until a full run has
+# judged it (the run records give its trials).
+if {$::env(CLOCK_LEVELS) && [size_after_balancing 1] > 0} {
+  settle_fence
+  detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
+  balance_gates
+  size_after_balancing 0
+} elseif {!$::env(CLOCK_LEVELS)} {
+  size_after_balancing 0
 }
 
 settle_fence
