@@ -99,11 +99,11 @@ utl::info FLW 608 "[dict size $left_over] nets over the slew limit on extracted 
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
   -sequence $::env(SETUP_REPAIR_MOVES)
-# Hold on the final layout came out about 10 ps below this repair's own
-# figure on a few paths, after legalization and routing: +10.0 ps here, and
-# -0.4 ps at FF in sign-off on run 19's routed layout (a capture register
-# into a memory's write data), so the ECO stage repairs hold to a margin of
-# its own.
+# A hold margin of 20 ps here (run 21) left the one path that sign-off
+# read under zero as it was, and added 5,201 hold buffers against 656 at 10
+# ps, 10,304 nets to reroute against 1,541, and took setup at SS from +3.0
+# to -2.3 ps; the ECO stage's last round (flow/eco_vt.tcl) mends such
+# leftovers on the routed layout instead.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 join_fence header_loop
 
