@@ -90,8 +90,8 @@ revision-b-scan-shift: revision-b-finish
 revision-b-signoff: revision-b-synth revision-b-finish
 	mkdir -p $(revision_b_src)/runs
 	cp runs/signoff.csv $(revision_b_src)/runs/signoff.csv
-	cd $(revision_b_src) && signoff run signoff/cp_parser_eco.toml -j $(FLOW_THREADS) $(revision_b_vars) $(SIGNOFF_FLAGS) \
-	  --out $(revision_b_signoff)/full; \
+	(cd $(revision_b_src) && signoff run signoff/cp_parser_eco.toml -j $(FLOW_THREADS) $(revision_b_vars) $(SIGNOFF_FLAGS) \
+	  --out $(revision_b_signoff)/full); \
 	status=$$?; \
 	case " $(SIGNOFF_FLAGS) " in *" --record "*) cp $(revision_b_src)/runs/signoff.csv runs/signoff.csv;; esac; \
 	exit $$status

@@ -130,9 +130,9 @@ M8     horizontal  7 each   x = 2.052 to 210.708 um, ``VSS`` at y = 3.345 um,
 The chip grid connects to the M9 straps. The static IR drop is required to
 stay within 3% of the supply on each rail. The last measured figures are
 2.11% on VDD (14.8 mV) and 1.99% on VSS (13.9 mV) with the supply fed at the
-M9 pins (run 19 of the run records), so the block takes 2.11% of the supply
-between its M9 pins and its cells, and
-the chip grid's own drop to those pins comes on top. A chip grid that reaches
+M9 pins (runs 19 and 21 of the run records, which read the same), so the
+block takes 2.11% of the supply between its M9 pins and its cells, and the
+chip grid's own drop to those pins comes on top. A chip grid that reaches
 only some of the M9 straps raises the block's share.
 
 Views
@@ -191,7 +191,7 @@ estimates:
 * the memory timing in every corner's Liberty model, that is every arc whose
   path starts or ends at a memory pin. The block's sign-off covers the
   memories with a 10% derate, which the models do not carry.
-* the memory power, 71.2 mW of the 82.1 mW total in run 17 (82.0 mW in run
+* the memory power, 71.2 mW of the 82.2 mW total in run 21 (82.0 mW in run
   19), and with it the static IR drop.
 
 Revisions

@@ -229,3 +229,25 @@ DRC counts stay empty until routing is reached.
      - router 0; signoff drc passes
      - 17,648 with macros placed (57%), 18,091 final (58%)
      - r08_one_tree.rst
+   * - 20
+     - 567fecf
+     - 3
+     - global routing, stopped in detailed routing (its stages repeated run 19's; the ECO stage of that commit, run alone on run 19's routed layout, left 1 slew pin and a hold miss of 0.4 ps)
+     - -137.9 at global route before repair
+     - -2,313
+     - -6.7
+     - 0
+     -
+     - 17,648 with macros placed (57%)
+     - r09_one_commit.rst
+   * - 21
+     - 982bfff
+     - 3
+     - GDS with the ECO stage, the whole sign-off (SIGNOFF FAIL on slack alone) and revision B, one clean run of one commit
+     - -2.3 final (-68.4 routed, +2.1 at global route after repair)
+     - -2.3
+     - -1.0
+     - 0
+     - router 0; signoff drc passes
+     - 17,648 with macros placed (57%); 6,682 of cells final
+     - r09_one_commit.rst
