@@ -242,8 +242,22 @@ finishing stage on a copy of run 21's routed layout at 12 threads, with
 ``signoff run --only slack,clocks,electrical`` after them. Its ECO stage
 inserted 87 slew buffers in 69 nets, one halfway buffer and 656 hold
 buffers, and rerouted 1,543 nets; its router stopped once on
-``header_loop.slot[1].data[68]/SE`` (DRT-1231) and routed again. It had
-not finished when this record was written.
+``header_loop.slot[1].data[68]/SE`` (DRT-1231) and reached no marker at
+the second attempt. Since run 21's stages up to detailed routing repeat at
+12 threads, this is the layout that a clean run of commit 1e73e79 reaches:
+
+.. code-block:: text
+
+   [INFO FLW-0501] eco_routed: setup WNS 3.2 ps, TNS 0.0 ps at the slow corner; hold WNS -0.4 ps, TNS -0.4 ps at the fast corner
+   [INFO FLW-0701] setup: 0 cells from LVT to SLVT
+   [INFO FLW-0702] hold: 1 cells from SLVT to LVT
+   [INFO FLW-0501] final: setup WNS 3.2 ps, TNS 0.0 ps at the slow corner; hold WNS 2.6 ps, TNS 0.0 ps at the fast corner
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+
+Its clocks check had not finished when this record was written. No other
+check of the sign-off, none of the project's own checks and no revision B
+ran on that layout.
 
 A clock tree with levels: trials
 --------------------------------

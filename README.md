@@ -57,7 +57,11 @@ Since run 21, and not yet in a full run:
 * Commit 1e73e79 takes the ECO stage's hold margin back to 10 ps, since 20
   ps missed the one path and cost 6 ps of setup. A trial of the ECO stage, its last round
   and finishing at this commit, on a copy of run 21's routed layout at 12
-  threads, had not finished when this was written (runs/r09_one_commit.rst).
+  threads (the layout that a clean run of this commit reaches), read setup
+  +3.2 ps at SS and hold -0.4 ps at FF after the ECO stage, and +3.2 ps and
+  +2.6 ps after the last round (one cell to LVT); ``signoff run --only
+  slack,clocks,electrical`` then passed slack and electrical, and clocks had
+  not finished when this was written.
 * Commit e05f776 adds a clock-tree level for nets that no clone or size
   brings under the slew target, behind ``CLOCK_LEVELS``, which stays 0 until
   a full run judges it. With it on, a trial through detailed routing left 14
