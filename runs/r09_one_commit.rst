@@ -254,10 +254,10 @@ the second attempt. Since run 21's stages up to detailed routing repeat at
    [INFO FLW-0501] final: setup WNS 3.2 ps, TNS 0.0 ps at the slow corner; hold WNS 2.6 ps, TNS 0.0 ps at the fast corner
    PASS  electrical   13 of 13 items passed
    PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
 
-Its clocks check had not finished when this record was written. No other
-check of the sign-off, none of the project's own checks and no revision B
-ran on that layout.
+No other check of the sign-off, none of the project's own checks and no
+revision B ran on that layout.
 
 A clock tree with levels: trials
 --------------------------------

@@ -60,8 +60,7 @@ Since run 21, and not yet in a full run:
   threads (the layout that a clean run of this commit reaches), read setup
   +3.2 ps at SS and hold -0.4 ps at FF after the ECO stage, and +3.2 ps and
   +2.6 ps after the last round (one cell to LVT); ``signoff run --only
-  slack,clocks,electrical`` then passed slack and electrical, and clocks had
-  not finished when this was written.
+  slack,clocks,electrical`` then passed slack, clocks and electrical.
 * Commit e05f776 adds a clock-tree level for nets that no clone or size
   brings under the slew target, behind ``CLOCK_LEVELS``, which stays 0 until
   a full run judges it. With it on, a trial through detailed routing left 14
