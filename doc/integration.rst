@@ -130,9 +130,10 @@ M8     horizontal  7 each   x = 2.052 to 210.708 um, ``VSS`` at y = 3.345 um,
 The chip grid connects to the M9 straps. The static IR drop is required to
 stay within 3% of the supply on each rail. The last measured figures are
 2.11% on VDD (14.8 mV) and 1.99% on VSS (13.9 mV) with the supply fed at the
-M9 pins (runs 19 and 21 of the run records, which read the same), so the
-block takes 2.11% of the supply between its M9 pins and its cells, and the
-chip grid's own drop to those pins comes on top. A chip grid that reaches
+M9 pins (runs 19, 21 and 22 of the run records, which read the same; run
+22 is release 1.0), so the block takes 2.11% of the supply between its M9
+pins and its cells, and the chip grid's own drop to those pins comes on
+top. A chip grid that reaches
 only some of the M9 straps raises the block's share.
 
 Views
@@ -142,6 +143,9 @@ The views of a revision are written into ``views/`` of that revision's flow
 folder by ``make views FLOW_OUT=<flow folder>``, which takes the final layout
 as it stands and reads every view back before it finishes. The corner in a
 file name is ``ss``, ``tt`` or ``ff``, and the mode is ``func`` or ``shift``.
+The views of release 1.0 are those written from run 22's final layouts of
+both revisions (run records, run 22), whose read-back checks passed; they
+are built from the checkout and not kept in it.
 
 ============================ ==================================================
 file                         contents
@@ -191,8 +195,8 @@ estimates:
 * the memory timing in every corner's Liberty model, that is every arc whose
   path starts or ends at a memory pin. The block's sign-off covers the
   memories with a 10% derate, which the models do not carry.
-* the memory power, 71.2 mW of the 82.2 mW total in run 21 (82.0 mW in run
-  19), and with it the static IR drop.
+* the memory power, 71.2 mW of the 82.0 mW total of revision A in run 22,
+  release 1.0 (revision B: 82.4 mW), and with it the static IR drop.
 
 Revisions
 ---------

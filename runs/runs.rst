@@ -251,3 +251,14 @@ DRC counts stay empty until routing is reached.
      - router 0; signoff drc passes
      - 17,648 with macros placed (57%); 6,682 of cells final
      - r09_one_commit.rst
+   * - 22
+     - 71f8919
+     - 3
+     - GDS with the ECO stage and its last round, the whole sign-off (SIGNOFF PASS) and revision B (SIGNOFF PASS), one clean run of one commit; ``--release`` passes on both configurations: release 1.0
+     - +3.2 final (-68.4 routed, +2.1 at global route after repair)
+     - 0
+     - +2.6
+     - 0
+     - router 0; signoff drc passes
+     - 17,648 with macros placed (57%), 18,091 final (58%); 6,351 of cells in sign-off
+     - r10_release.rst
