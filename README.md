@@ -79,6 +79,21 @@ are in runs/r10_release.rst):
 | scan shift | every chain | 9 chains pass in each revision | run 22, make scan-shift |
 | four-state simulation | no control output unknown after reset | passes (600 cycles) | run 22, make four-state |
 
+Revision B, run 22, commit 71f8919, its own configuration (signoff/cp_parser_eco.toml):
+
+| target | required | measured | source |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed); ``--release`` SIGNOFF PASS (29 passed) | run 22 |
+| core clock, final | setup and hold met at SS, TT and FF | setup +3.3 ps at SS, hold +2.6 ps at FF, on revision A's two paths | run 22, sign-off |
+| header loop | one cycle at 850 MHz | offset loop ``offset_select[3]`` to ``[1]`` +65.3 ps at SS; worst path into it +17.2 ps; through the new enable register +552.6 ps setup, +65.6 ps hold | run 22, flow extraction |
+| header rate | at least 1.0 per cycle, with ``FILL_EN`` set and over all-ones headers | 1.00 and 1.00 | bench, run 22 |
+| added plus moved instances | at most 400 | 7 (7 added, 0 moved; 8 tie cells removed) | run 22, ECO count and sign-off goals |
+| frozen | clock tree, pins, pin order and outline of revision A | 0 changes each | run 22, sign-off |
+| equivalence | the resynthesized revision B RTL | 451 of 451 outputs, 5,640 of 5,640 registers proved equal | run 22, sign-off |
+| routing | no router marker | 0 markers at the first attempt | run 22 |
+| scan shift | every chain of revision B's netlist | 9 chains pass | run 22, make scan-shift |
+| power, IR drop | no bound; 3% per rail | 82.4 mW; 2.11% and 1.99% | run 22 |
+
 Open items stand in signoff/pending. The design is flat, so flat timing
 across a hierarchy does not apply. Hand-off views come from ``make views``
 and pin orders from ``make pin-order`` (doc/pin_order_rb.csv and
