@@ -18,9 +18,10 @@ SIGNOFF_FLAGS=--record`` in a clean clone of commit 71f8919 with nothing
 copied in and the ECO stage and its last round included, ended SIGNOFF PASS
 for revision A (``cp_parser``, 28 checks passed) and for revision B
 (``cp_parser_eco``, 28 passed), and ``signoff run --release`` then gave
-SIGNOFF PASS on each configuration. Commits after 71f8919 add run records
-and documents only; the flow, RTL, constraints and sign-off configuration
-are those of 71f8919.
+SIGNOFF PASS on each configuration. Commits after 71f8919 add run records,
+documents, run 22's recorded figures (runs/signoff.csv) and the pending
+row's text only; the flow, RTL, constraints and sign-off configuration are
+those of 71f8919, which the tag release-1.0 names.
 
 One item is open, and it is the project's own check, not sign-off's: the
 clock-slew script (``make clock-slew``) reads 100 of 7,285 clock-tree pins
