@@ -147,7 +147,8 @@ export LAYER_MAP := $(KIT)/KLayout/asap7.lyt
 
 openroad_run = openroad -no_init -no_splash -exit -log $(FLOW_LOGS)/$(1).log flow/$(1).tcl
 
-.PHONY: synth floorplan pdn place cts groute route eco finish check-floorplan scan-shift clock-slew check-layout place-picture \
+.PHONY: synth floorplan pdn place cts groute route eco finish check-floorplan scan-shift clock-slew clock-reach check-layout \
+  place-picture \
   flow-clean
 
 synth: $(FLOW_OUT)/synth.v
@@ -209,6 +210,13 @@ check-floorplan: $(FLOW_OUT)/placed.odb
 # own checks of the final layout
 scan-shift: $(FLOW_OUT)/final.gds
 	openroad -no_init -no_splash -exit -threads 1 -log $(FLOW_LOGS)/scan_shift.log scripts/scan_shift_sim.tcl
+
+# reach of one clock buffer at the slow corner, for the clock section of the
+# specification
+clock-reach:
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	$(call openroad_run,clock_reach)
+	cat $(FLOW_REPORTS)/clock_reach.txt
 
 clock-slew: $(FLOW_OUT)/final.gds
 	openroad -no_init -no_splash -exit -log $(FLOW_LOGS)/clock_slew.log scripts/clock_slew.tcl
