@@ -326,13 +326,12 @@ proc dummy_load {inst} {
   return 1
 }
 
-# A buffer whose loads lie far apart is cloned on its own input net, up to
-# the clone rounds, one clone for each group of loads, so that they keep the level of
-# the others: an extra buffer level on part of a tree cost 50 ps of skew.
-# Only a buffer fed by a buffer or a clock gate is cloned, and a gate that
-# its clones load beyond the target is sized up on the next pass. The trunk
-# gets repeaters instead. Other drivers over the target are sized up. BUFx24
-# is left out: its slew at the same load is hardly better than that of
+# A leaf buffer whose registers lie far apart is cloned on its own input net,
+# up to the clone rounds, one clone for each group of registers, so that they
+# keep the level of the others: an extra buffer level on part of a tree cost
+# 50 ps of skew. Only a leaf fed by a buffer or a clock gate is cloned. The
+# trunk gets repeaters instead. Other drivers over the target are sized up.
+# BUFx24 is left out: its slew at the same load is hardly better than that of
 # BUFx16f, at a larger input.
 proc clone_clock_driver {driver loads} {
   set block [ord::get_db_block]
@@ -368,38 +367,6 @@ proc clone_clock_driver {driver loads} {
   }
 }
 
-# A net whose loads are clock buffers spread too far for its driver, with no
-# clone or size left, gets a level of its own below the driver: one buffer at
-# the centre of each group of its loads. Its parent net keeps its load, where
-# a clone would add one there; every sink below the net gets the same level.
-proc insert_clock_level {net driver loads} {
-  set block [ord::get_db_block]
-  set master [$driver getMaster]
-  if {![string match BUF* [$master getName]]} {
-    set master [[ord::get_db] findMaster $::env(CLOCK_LEVEL_BUFFER)]
-  }
-  foreach entry [cluster_loads $loads $::env(CLOCK_LEVEL_FANOUT) $::env(CLOCK_SPLIT_SPAN)] {
-    lassign $entry centre group
-    set index [incr ::clock_clones]
-    set buffer [odb::dbInst_create $block $master clkbuf_level_$index]
-    $buffer setLocation {*}$centre
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set level_net [odb::dbNet_create $block clknet_level_$index]
-    $level_net setSigType CLOCK
-    [$buffer findITerm Y] connect $level_net
-    foreach load $group {
-      set iterm [lindex $load 3]
-      $iterm disconnect
-      $iterm connect $level_net
-    }
-    if {[$driver getGroup] ne "NULL"} {
-      [$driver getGroup] addInst $buffer
-    }
-  }
-  dict set ::clock_levelled [$net getName] 1
-}
-
 # The trunk from a clock pin to the tree's roots is long, so it gets a
 # repeater halfway to its loads, which delays every register alike.
 proc insert_trunk_repeater {net driver loads} {
@@ -425,33 +392,103 @@ proc insert_trunk_repeater {net driver loads} {
 
 # A dummy load that legalization left far from its driver only loads the
 # net: run 17's worst tree pin (200 ps) was one 67 um away. Such loads are
-# removed.
-set removed 0
-foreach inst [$block getInsts] {
-  if {![dummy_load $inst]} {
-    continue
-  }
-  set input [$inst findITerm A]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-    continue
-  }
-  lassign [$input getAvgXY] placed x y
-  foreach iterm [[$input getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] placed driver_x driver_y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(CLOCK_SPLIT_SPAN) / 2 * [$block getDbUnitsPerMicron]} {
-        odb::dbInst_destroy $inst
-        incr removed
+# removed, and again after the repair has moved drivers to their loads.
+proc remove_far_dummy_loads {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![dummy_load $inst]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$input getAvgXY] placed x y
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] placed driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(CLOCK_SPLIT_SPAN) / 2 * [$block getDbUnitsPerMicron]} {
+          odb::dbInst_destroy $inst
+          incr removed
+        }
+        break
       }
-      break
+    }
+  }
+  utl::info FLW 407 "$removed far dummy loads removed"
+}
+remove_far_dummy_loads
+
+# The level above the leaves is built to the reach of one buffer: every net
+# that drives leaf buffers gets a buffer at the centre of each group of them,
+# so that every register and memory sits the same number of levels deep, and
+# the repair below clones no driver above the leaves, whose clones had loaded
+# the upper nets of run 22's tree with up to 16 buffers over 118 um.
+proc drives_sinks {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && ![clock_cell [$load getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set upper {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match *_trunk* [$net getName]]} {
+    continue
+  }
+  set driver "NULL"
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && [drives_sinks [$iterm getInst]]} {
+      lassign [$iterm getAvgXY] placed x y
+      lappend loads [list "" $x $y $iterm]
+    }
+  }
+  if {$driver ne "NULL" && [llength $loads] > 0} {
+    lappend upper [list $net $driver $loads]
+  }
+}
+set ::clock_clones 0
+set group_master [$db findMaster $::env(CTS_BUFFER)]
+foreach entry $upper {
+  lassign $entry net driver loads
+  foreach group_entry [cluster_loads $loads $::env(CLOCK_GROUP_SIZE) $::env(CLOCK_GROUP_SPAN) 1] {
+    lassign $group_entry centre group
+    set index [incr ::clock_clones]
+    set buffer [odb::dbInst_create $block $group_master clkbuf_level_$index]
+    $buffer setLocation {*}$centre
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set level_net [odb::dbNet_create $block clknet_level_$index]
+    $level_net setSigType CLOCK
+    [$buffer findITerm Y] connect $level_net
+    foreach load $group {
+      set iterm [lindex $load 3]
+      $iterm disconnect
+      $iterm connect $level_net
+    }
+    if {[$driver getGroup] ne "NULL"} {
+      [$driver getGroup] addInst $buffer
     }
   }
 }
-utl::info FLW 407 "$removed far dummy loads removed"
+utl::info FLW 412 "[llength $upper] nets above the leaves, $::clock_clones group buffers"
+settle_fence
 
-set ::clock_clones 0
 set ::clock_cloned [dict create]
-set ::clock_levelled [dict create]
+set ::clock_moved [dict create]
 set ::clock_trunk_repeaters {}
 set larger_buffer [dict create BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
 set larger_gate [dict create ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
@@ -460,11 +497,10 @@ set micron [$block getDbUnitsPerMicron]
 detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
 for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
   estimate_parasitics -placement
-  set repairs [dict create cloned 0 sized 0 repeated 0 moved 0 levelled 0 left 0 waiting 0]
+  set repairs [dict create cloned 0 sized 0 repeated 0 moved 0 left 0 waiting 0]
   set over {}
   set clones {}
   set swaps {}
-  set levels {}
   set worst_of [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -544,16 +580,17 @@ for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
       lappend ::clock_trunk_repeaters $port
       insert_trunk_repeater $net $driver $loads
       dict incr repairs repeated
-    } elseif {$leaf && [string match BUF* $master] && $offset > $::env(CLOCK_SPLIT_SPAN) / 4 * $micron
-              && [$driver getPlacementStatus] eq "PLACED"} {
-      # A leaf driver away from its registers moves to their centre first: the
+    } elseif {[string match BUF* $master] && $offset > $::env(CLOCK_SPLIT_SPAN) / 4 * $micron
+              && [$driver getPlacementStatus] eq "PLACED" && ![dict exists $::clock_moved [$driver getName]]} {
+      # A driver away from its loads moves to their centre first, once: the
       # leaf of run 17's worst register pins stood 30 um from them.
       $driver setLocation $centre_x $centre_y
+      dict set ::clock_moved [$driver getName] 1
       dict incr repairs moved
     } elseif {[string match ICG* $master] && [dict exists $larger_gate $master]} {
       lappend swaps [list $driver [dict get $larger_gate $master]]
       dict incr repairs sized
-    } elseif {[llength $loads] > 1 && [string match BUF* $master] && [regexp {^(BUF|ICG)} $parent_master]
+    } elseif {$leaf && [llength $loads] > 1 && [string match BUF* $master] && [regexp {^(BUF|ICG)} $parent_master]
               && ($reach >= $::env(CLOCK_UPSIZE_REACH) * $micron || ![dict exists $larger_buffer $master])
               && (![dict exists $::clock_cloned [$driver getName]] || [dict get $::clock_cloned [$driver getName]] < $::env(CLOCK_CLONE_ROUNDS))
               && ![string match *_trunk* [$net getName]]} {
@@ -562,11 +599,6 @@ for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
     } elseif {[dict exists $larger_buffer $master]} {
       lappend swaps [list $driver [dict get $larger_buffer $master]]
       dict incr repairs sized
-    } elseif {$::env(CLOCK_LEVELS) && !$leaf && [llength $loads] > $::env(CLOCK_LEVEL_FANOUT)
-              && ![dict exists $::clock_levelled [$net getName]]
-              && [dict get $worst_of $net] > $::env(CLOCK_LEVEL_SLEW)} {
-      lappend levels [list $net $driver $loads]
-      dict incr repairs levelled
     } else {
       dict incr repairs left
       utl::warn FLW 405 "clock net [$net getName] over the slew target with no repair left"
@@ -581,21 +613,19 @@ for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
   foreach entry $clones {
     clone_clock_driver {*}$entry
   }
-  foreach entry $levels {
-    insert_clock_level {*}$entry
-  }
   settle_fence
   estimate_parasitics -placement
   utl::info FLW 403 "clock slew pass $pass: [dict get $repairs cloned] drivers cloned,\
- [dict get $repairs sized] sized up, [dict get $repairs moved] leaf drivers moved,\
- [dict get $repairs repeated] trunk repeaters, [dict get $repairs levelled] levels added, [dict get $repairs waiting] waiting,\
+ [dict get $repairs sized] sized up, [dict get $repairs moved] drivers moved,\
+ [dict get $repairs repeated] trunk repeaters, [dict get $repairs waiting] waiting,\
  [dict get $repairs left] left over"
   detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
-  if {[dict get $repairs cloned] + [dict get $repairs sized] + [dict get $repairs repeated] + [dict get $repairs moved]
-      + [dict get $repairs levelled] == 0} {
+  if {[dict get $repairs cloned] + [dict get $repairs sized] + [dict get $repairs repeated] + [dict get $repairs moved] == 0} {
     break
   }
 }
+
+remove_far_dummy_loads
 
 # gated branches against the ungated tree
 proc tree_sinks {net} {
@@ -637,12 +667,32 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
+# A gate raised onto a net whose loads then span more than the raise span
+# would take that net past the reach of its driver (run 22's clknet_2_3_0_clk,
+# seven raised gates over 118 um, read 121 ps routed), so it stays a level
+# lower and arrives late instead.
+proc load_span {net extra} {
+  set xs {}
+  set ys {}
+  foreach iterm [concat [$net getITerms] [list $extra]] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] placed x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+    - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 proc balance_gates {} {
   global block gates micron
   for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     estimate_parasitics -placement
     set ungated [mean_arrival [tree_sinks [[$block findBTerm clk] getNet]]]
     set delayed 0
+    set moved 0
+    set kept 0
     set raised {}
     foreach gate $gates {
       set offset [expr {[mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]]] - $ungated}]
@@ -674,13 +724,18 @@ proc balance_gates {} {
       if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
         set upper [[$driver findITerm A] getNet]
         if {[llength [$upper getBTerms]] == 0 && ![string match *_trunk* [$upper getName]]} {
+          if {[load_span $upper $clock_pin] > $::env(CLOCK_RAISE_SPAN)} {
+            incr kept
+            continue
+          }
           $clock_pin disconnect
           $clock_pin connect $upper
+          incr moved
         }
       }
     }
-    utl::info FLW 406 "clock balance round $round: $delayed gates delayed, [llength $raised] raised a level"
-    if {$delayed + [llength $raised] == 0} {
+    utl::info FLW 406 "clock balance round $round: $delayed gates delayed, $moved raised a level, $kept kept off wide nets"
+    if {$delayed + $moved == 0} {
       break
     }
   }
@@ -745,9 +800,8 @@ utl::info FLW 408 [format "%d port registers, mean arrival %.1f ps, %d early lea
 # the one-tree build to 14 loads over 118 um and 139 ps. The drivers of nets
 # that are now over the target are sized up, without clones, which would
 # move the balanced arrivals.
-proc size_after_balancing {levels_allowed} {
+proc size_after_balancing {} {
   global block db larger_buffer larger_gate
-  set levelled 0
   for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
     set sized 0
@@ -774,56 +828,15 @@ proc size_after_balancing {levels_allowed} {
       } elseif {[dict exists $larger_gate $master]} {
         $driver swapMaster [$db findMaster [dict get $larger_gate $master]]
         incr sized
-      } elseif {$levels_allowed && $worst > $::env(CLOCK_LEVEL_SLEW) && ![dict exists $::clock_levelled [$net getName]]} {
-        set loads {}
-        set leaf 0
-        foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal] && ![dummy_load [$iterm getInst]]} {
-            if {![clock_cell [$iterm getInst]]} {
-              set leaf 1
-            }
-            lassign [$iterm getAvgXY] placed x y
-            lappend loads [list "" $x $y $iterm]
-          }
-        }
-        if {!$leaf && [llength $loads] > $::env(CLOCK_LEVEL_FANOUT)} {
-          insert_clock_level $net $driver $loads
-          incr sized
-          incr levelled
-        }
       }
     }
-    utl::info FLW 410 "clock slew pass $pass after balancing: $sized drivers sized up or levelled"
+    utl::info FLW 410 "clock slew pass $pass after balancing: $sized drivers sized up"
     if {$sized == 0} {
       break
     }
   }
-  foreach net [$block getNets] {
-    if {[string match clknet_level_* [$net getName]]} {
-      $net setSigType CLOCK
-    }
-  }
-  utl::info FLW 411 "$levelled levels added after balancing"
-  return $levelled
 }
-# On run 19's placed layout, this sizing left the header loop's gated roots
-# and two upper nets of the register tree at 73 to 95 ps on placement
-# estimates (90 to 137 ps routed): each holds 8 to 16 BUFx16f loads over up
-# to 110 um, which no single driver brings under 60 ps. With CLOCK_LEVELS =
-# 1, such a net gets a level of its own, once; the gates are then balanced
-# again, and the nets that this pushes over the target are sized up. A
-# second round of levels was tried there: it put a level on an upper net of
-# the register tree, whose registers then arrived 25 ps after the others,
-# and left as many pins over 60 ps. CLOCK_LEVELS is 0 until a full run has
-# judged it (the run records give its trials).
-if {$::env(CLOCK_LEVELS) && [size_after_balancing 1] > 0} {
-  settle_fence
-  detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
-  balance_gates
-  size_after_balancing 0
-} elseif {!$::env(CLOCK_LEVELS)} {
-  size_after_balancing 0
-}
+size_after_balancing
 
 settle_fence
 estimate_parasitics -placement
