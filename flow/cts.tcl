@@ -182,7 +182,7 @@ proc settle_fence {} {
   set joined 0
   set left 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
       continue
     }
     set clock 0
@@ -309,8 +309,9 @@ proc clock_pin_name {iterm} {
   return [string map {"\\\[" "\[" "\\\]" "\]"} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
 }
 
+# The tree builder's dummy loads include CKINVDC inverters.
 proc clock_cell {inst} {
-  return [regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|ICG|HB)} [[$inst getMaster] getName]]
 }
 
 # the tree builder's dummy loads stay on their nets
