@@ -588,6 +588,23 @@ for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
       $driver setLocation $centre_x $centre_y
       dict set ::clock_moved [$driver getName] 1
       dict incr repairs moved
+
+      # A group buffer that feeds this driver alone moves with it, or the
+      # move leaves a long wire on the group's net: 63 um and 59.6 ps routed
+      # on the trial of commit c819bb6.
+      set feed [[$driver findITerm A] getNet]
+      set feed_driver "NULL"
+      set feed_loads 0
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set feed_driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          incr feed_loads
+        }
+      }
+      if {$feed_loads == 1 && $feed_driver ne "NULL" && [string match clkbuf_level_* [$feed_driver getName]]} {
+        $feed_driver setLocation $centre_x $centre_y
+      }
     } elseif {[string match ICG* $master] && [dict exists $larger_gate $master]} {
       lappend swaps [list $driver [dict get $larger_gate $master]]
       dict incr repairs sized
