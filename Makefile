@@ -98,11 +98,14 @@ revision-b-signoff: revision-b-synth revision-b-finish
 
 # Both configurations judged for release on the build that signoff left, each
 # into its own folder. Nothing is rebuilt, and a missing build fails the check.
-.PHONY: release
-release:
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow_out=$(FLOW_OUT) --release -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/release || status=1; \
-	mkdir -p $(revision_b_src)/runs && cp runs/signoff.csv $(revision_b_src)/runs/signoff.csv && \
-	(cd $(revision_b_src) && signoff run signoff/cp_parser_eco.toml -j $(FLOW_THREADS) $(revision_b_vars) --release \
-	  --out $(revision_b_signoff)/release) || status=1; \
-	exit $$status
+.PHONY: release release-a release-b
+release: release-a release-b
+
+release-a:
+	signoff run $(SIGNOFF_CONFIG) -D flow_out=$(FLOW_OUT) --release -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/release
+
+release-b:
+	mkdir -p $(revision_b_src)/runs
+	cp runs/signoff.csv $(revision_b_src)/runs/signoff.csv
+	cd $(revision_b_src) && signoff run signoff/cp_parser_eco.toml -j $(FLOW_THREADS) $(revision_b_vars) --release \
+	  --out $(revision_b_signoff)/release
