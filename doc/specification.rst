@@ -384,42 +384,117 @@ straps, whose arrays have four cut rows so that their M6 pads stay under the
 640 nm height limit of M6. A row segment that no M5 strap of each supply
 crosses is covered by a hard placement blockage. Signals route on M2 to M7.
 
-The clock tree is built from a buffer beside each clock pin into a trunk
-with BUFx12 leaf drivers and one driver for each memory, taken from a leaf
-that no clock gate precedes. It is one tree, whose sinks are the registers
+Clock tree
+----------
+
+Each clock pin drives a BUFx4 beside it, which drives the trunk through a
+BUFx12 and, for ``clk``, a repeater halfway to the root. With the sign-off
+driving cell on the pin, the BUFx4's input reads 43 ps at the slow corner
+on placement estimates. The tree is one tree, whose sinks are the registers
 and the clock gates' clock pins together. The tree builder's other form
 puts the gates on a tree of their own and delays the registers' tree to
-match the gated branches; in run 18 that put a chain of its delay buffers
-at the root of the registers' tree, which then arrived up to 196 ps after
-the header loop's gated trees and gave the worst setup path. In the one
-tree, a gated branch arrives later than the registers around its gate, by
-the gate and the gated tree's levels. A gate whose registers arrive more
-than one buffer level (22 ps) after the mean of the ungated registers takes
-its clock from the level above, one level a round for up to five rounds,
-and a gate whose registers arrive more than 12 ps early gets a delay buffer
-before its clock pin. Drivers whose nets the raised gates load beyond the
-slew target are then sized up. Leaves hold up to 15 registers within 25 um
-rather than 30: with leaves of 30, a trial on run 18's placed layout
-read 62 ps less setup slack before repair (run 19 of the run records). A clock gate whose registers spread over more
-than 130 um (half perimeter) is cloned for each group of them before the
-tree is built, and each copy is placed at its group's centre. The registers
-of five of the six trackers spread over 190 to 270 um, since each follows the logic that it
-serves, and their gated trees missed the slew limit by up to 66 ps in run 17.
-The header loop's gates stay whole inside the fence, because each copy adds
-load and wire to the enable, which is on the loop's critical paths. The tree
-is repaired against a slew target of 42 ps at the slow corner on placement
-estimates, which leaves margin for the routed wires against the 60 ps limit
-that the SDC sets on every clock path. Repair clones a driver over the
-target for each group of its loads, sizes it up, moves a leaf driver to its
-registers, or adds a repeater to the trunk. The tree builder's dummy loads
-that stand more than 20 um from their driver are removed. Leaves of
-registers on port paths that arrive more than 35 ps before the mean get a
-delay buffer, because the port budgets count from the mean arrival. Global routing reserves a
-double-width, double-spacing track for the trunk nets on the clock layers M4
-to M7, and detailed routing lays them at normal width with double spacing,
-because the kit's rectangle-only rule on M2 to M7 left RECTONLY markers
-where a double-width trunk wire meets its own vias (design review DR-18). Scan chains
-are stitched again leaf by leaf after the tree.
+match the gated branches; in run 18 that put a chain of its delay buffers at
+the root of the registers' tree, which then arrived up to 196 ps after the
+header loop's gated trees and gave the worst setup path. The builder makes
+leaves of up to 15 registers within 25 um, each driven by a BUFx12, and an
+H-tree of four levels above them. Leaves of 30 read 62 ps less setup slack
+before repair (run 19 of the run records).
+
+The SDC limits the slew on every clock path to 60 ps. The tree is built to
+42 ps at the slow corner on placement estimates, which leaves room for the
+routed wires. The reach of one buffer at that target follows from the kit's
+clock buffers and the clock layers' wire (M5, 19 ohm and 0.17 fF per um).
+``make clock-reach`` places a driver at the centre of a square whose half
+perimeter is the span, with its loads at the corners and then at random
+inside, and gives the largest load count within the target:
+
+============ ============ ==== ==== ==== ==== ==== ==== ==== ====
+driver       load         20   40   60   80   90   100  110  120
+============ ============ ==== ==== ==== ==== ==== ==== ==== ====
+BUFx12       BUFx12       18   12   8    3    3    2    2    1
+BUFx12       BUFx16f      10   7    4    2    2    2    1    1
+BUFx16f      BUFx12       24   18   12   7    5    3    2    2
+BUFx16f      BUFx16f      13   10   7    4    3    2    2    1
+BUFx16f      ICGx1        14   11   7    4    3    2    2    1
+============ ============ ==== ==== ==== ==== ==== ==== ==== ====
+
+Spans are half perimeters in um. Past 90 um the wire alone uses most of the
+target, whatever the driver. The tree is designed to these figures rather
+than repaired after it is built:
+
+* Every net that drives leaf buffers gets a level of its own: a BUFx12 at
+  the centre of each group of at most 8 leaf buffers within 40 um. A BUFx12
+  holds 12 such loads there, so the group keeps room for a third of its
+  leaves to be sized up or cloned. Every register and memory then sits one
+  level deeper alike, and each H-tree net drives a few group buffers in
+  place of up to 30 leaf buffers.
+* No driver above the leaves is cloned. In run 22, clones of the level above
+  the leaves loaded their parent nets with up to 16 BUFx16f over 112 um, and
+  those nets read up to 137 ps routed.
+* A leaf buffer over the target is moved to its registers, sized up, or
+  cloned for each group of at most 10 registers within 40 um. Any other
+  driver over the target is moved to the centre of its loads once, with the
+  group buffer that feeds it alone, and then sized up to BUFx16f. BUFx24 is left out, since its slew at the same load is
+  hardly better than that of BUFx16f, at a larger input.
+* The tree builder's dummy loads that stand more than 20 um from their
+  driver are removed, before the repair and again after it has moved
+  drivers.
+
+The gated branches are balanced against the mean arrival of the ungated
+registers. A gate whose registers arrive more than one buffer level (22 ps)
+late takes its clock from the level above, and a gate whose registers
+arrive more than 12 ps early gets a delay buffer before its clock pin, one
+step a round for up to ten rounds. A gate is raised only onto a net whose
+loads then span at most 100 um, where a BUFx16f still holds two or three
+loads. In run 22, seven raised gates took one net to 14 loads over 118 um
+and 121 ps routed. A gate kept off a wider net arrives late by up to one
+level. Drivers whose nets the raised gates load beyond the target are then
+sized up. Leaves of registers on port paths that arrive more than 35 ps
+before the mean get a delay buffer, because the port budgets count from the
+mean arrival.
+
+A clock gate whose registers spread over more than 130 um (half perimeter)
+is cloned for each group of them before the tree is built, and each copy is
+placed at its group's centre. The registers of five of the six trackers
+spread over 190 to 270 um, since each follows the logic that it serves, and
+their gated trees missed the slew limit by up to 66 ps in run 17. The header
+loop's four gates stay whole inside the fence, because each copy adds load
+and wire to the enable, which is on the loop's critical paths. Each gate's
+tree spans about 110 um, and the group level keeps every net below it within
+the reach above.
+
+On run 22's placed layout, which run 23 repeats, the tree has the
+following levels, counted in cells from the clock pin to the register with
+the clock gate included. Arrivals are placement estimates at SS, and the
+gated branches are given against the mean of the ungated registers.
+
+==================================== ======= =========== ===========================
+branch                               cells   registers   arrival at SS
+==================================== ======= =========== ===========================
+``clk``, ungated                     10      2,146       mean 416 ps
+``clk``, below a leaf of the H-tree  11      83
+``clk``, header loop gates           11      1,536       8 to 12 ps after the mean
+``clk``, other gates                 11, 12  1,768       -3 to +21 ps, two at +51
+                                                         and +53 ps
+``clk``, memories                    10, 11  12          mean 431 ps
+``hclk``                             5       105
+==================================== ======= =========== ===========================
+
+The builder left one register of queue 0 on an H-tree net, whose driver is
+then a leaf as well, so the 83 registers and two memories below that net
+get two group levels, and that register one level fewer. The group level
+costs 16 ps of mean insertion delay at ``clk``'s ungated registers against
+run 22's tree (416 ps against 400 ps). The registers' arrival spreads over
+110 ps (99 ps in run 22's tree), and over 55 ps between the 5th and 95th
+percentiles (52 ps). The fetcher's capture gate and one copy of tracker 1's
+gate are kept off nets wider than 100 um and arrive one level late.
+
+Global routing reserves a double-width, double-spacing track for the trunk
+nets on the clock layers M4 to M7, and detailed routing lays them at normal
+width with double spacing, because the kit's rectangle-only rule on M2 to M7
+left RECTONLY markers where a double-width trunk wire meets its own vias
+(design review DR-18). Scan chains are stitched again leaf by leaf after the
+tree.
 
 RTL freeze
 ----------
