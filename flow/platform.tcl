@@ -140,16 +140,105 @@ proc set_cut_resistance {} {
   close $settings
 }
 
+# The router cuts a wire where it crosses the edge of one of its tiles, which
+# lie on the global routing grid, and leaves the cut end unextended. When the
+# router runs again on the layout, a cut end on a pin of its own net puts that
+# pin in the tile on the end's side, and the router stops (DRT-1231) if the pin
+# has no access point in that tile, as on the M2 scan enable pin of
+# header_loop.slot[1].data[68] in run 22 (cut at x = 103.74 um). Nets with
+# such an end are routed again from their guides.
+proc clear_cut_pin_wires {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set grid_x [dict create]
+  foreach x [$grid getGridX] {
+    dict set grid_x $x 1
+  }
+  set grid_y [dict create]
+  foreach y [$grid getGridY] {
+    dict set grid_y $y 1
+  }
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  set cleared 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+
+    # unextended segment ends on a grid line
+    set ends {}
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      set start [$path cget -point]
+      set start_x [$start x]
+      set start_y [$start y]
+      while {[$iterator getNextShape $shape]} {
+        set end [$shape cget -point]
+        set end_x [$end x]
+        set end_y [$end y]
+        set box [$shape cget -shape]
+        if {![$box isVia]} {
+          set layer [[$shape cget -layer] getName]
+          foreach {x y} [list $start_x $start_y $end_x $end_y] {
+            if {($start_y == $end_y && $start_x != $end_x && ($x == [$box xMin] || $x == [$box xMax])
+                 && [dict exists $grid_x $x])
+                || ($start_x == $end_x && $start_y != $end_y && ($y == [$box yMin] || $y == [$box yMax])
+                    && [dict exists $grid_y $y])} {
+              lappend ends [list $layer $x $y]
+            }
+          }
+        }
+        set start_x $end_x
+        set start_y $end_y
+      }
+    }
+    if {$ends eq {}} {
+      continue
+    }
+
+    # pin shapes of the net
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins {*}[$iterm getGeometries]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+          lappend pins [list [$pin_box getTechLayer] $pin_box]
+        }
+      }
+    }
+    set on_pin 0
+    foreach pin $pins {
+      lassign $pin pin_layer rect
+      foreach cut $ends {
+        lassign $cut layer x y
+        if {[$pin_layer getName] eq $layer && [$rect xMin] <= $x && $x <= [$rect xMax]
+            && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+          set on_pin 1
+        }
+      }
+    }
+    if {$on_pin} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
 # Detailed routing of an ECO's changed nets, in a process of its own
 # (flow/eco_route.tcl) that reads the legalized layout and writes the routed
-# one. On a routed layout the router can stop on a pin of a net that nobody
-# touched, which it finds no access point to (DRT-1231): runs 19's ECO stage
-# and revision B's ECO stopped so on the same scan enable pin in the header
-# loop. The nets of that pin's cell then lose their wires too, and the
-# router runs again, up to ECO_ROUTE_ATTEMPTS times. A stopped router leaves
-# its process unfit to run again, hence the process of its own.
+# one. Should the router still stop on a pin without an access point
+# (DRT-1231), the nets of that pin's cell lose their wires too, and the router
+# runs again, up to ECO_ROUTE_ATTEMPTS times. A stopped router leaves its
+# process unfit to run again, hence the process of its own.
 proc route_eco {name drc} {
   set block [ord::get_db_block]
+  utl::info FLW 610 "[clear_cut_pin_wires] nets with a wire cut on a pin of their own are routed again"
   for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
     write_db $::out/${name}_placed.odb
     set log $::out/logs/${name}_route_$attempt.log
