@@ -129,9 +129,9 @@ M8     horizontal  7 each   x = 2.052 to 210.708 um, ``VSS`` at y = 3.345 um,
 
 The chip grid connects to the M9 straps. The static IR drop is required to
 stay within 3% of the supply on each rail. The last measured figures are
-2.11% on VDD (14.8 mV) and 1.99% on VSS (13.9 mV) with the supply fed at the
-M9 pins (runs 19, 21 and 22 of the run records, which read the same; run
-22 is release 1.0), so the block takes 2.11% of the supply between its M9
+2.11% on VDD (14.7 mV) and 1.99% on VSS (13.9 mV) with the supply fed at the
+M9 pins (run 23 of the run records, release 1.1; runs 19, 21 and 22 read the
+same percentages), so the block takes 2.11% of the supply between its M9
 pins and its cells, and the chip grid's own drop to those pins comes on
 top. A chip grid that reaches
 only some of the M9 straps raises the block's share.
@@ -143,8 +143,8 @@ The views of a revision are written into ``views/`` of that revision's flow
 folder by ``make views FLOW_OUT=<flow folder>``, which takes the final layout
 as it stands and reads every view back before it finishes. The corner in a
 file name is ``ss``, ``tt`` or ``ff``, and the mode is ``func`` or ``shift``.
-The views of release 1.0 are those written from run 22's final layouts of
-both revisions (run records, run 22), whose read-back checks passed; they
+The views of release 1.1 are those written from run 23's final layouts of
+both revisions (run records, run 23), whose read-back checks passed; they
 are built from the checkout and not kept in it.
 
 ============================ ==================================================
@@ -195,8 +195,8 @@ estimates:
 * the memory timing in every corner's Liberty model, that is every arc whose
   path starts or ends at a memory pin. The block's sign-off covers the
   memories with a 10% derate, which the models do not carry.
-* the memory power, 71.2 mW of the 82.0 mW total of revision A in run 22,
-  release 1.0 (revision B: 82.4 mW), and with it the static IR drop.
+* the memory power, 71.2 mW of the 81.8 mW total of revision A in run 23,
+  release 1.1 (revision B: 82.2 mW), and with it the static IR drop.
 
 Revisions
 ---------

@@ -252,3 +252,102 @@ nets, and the router reached 0 markers at its first attempt (3,664, 389,
 606) when it acts. Run 23's routed layout holds two such nets, and its ECO
 router, which ran without the step, met neither. The step came after run
 23 started and has not been through a full run.
+
+Revision B
+----------
+
+``make signoff`` then built revision B from run 23's final layout, with
+its patch, script and limits as they were. The patched bench passed before
+the ECO, and the ECO found its anchors as in run 22, added 7 cells and
+removed the 8 tie cells, with none moved or resized. The new enable flop
+joins scan chain 6 between ``regs.base_low[87]`` and ``regs.base_low[88]``.
+Its router reached no marker at the first attempt (150, 22, 14, 0). The
+count script read 7 cells added and 8 removed (7 against 400), scan shift
+passed through all nine chains of revision B's netlist, and the finishing
+stage read setup +4.8 ps at SS and hold +6.8 ps at FF.
+
+The header loop stays one cycle at 850 MHz on the flow's extraction
+(build/revision_b/flow/reports/eco_revision_b_timing.txt): the offset
+registers' own loop, ``header_loop.offset[2]`` to ``offset_select[7]``, has
++77.8 ps at SS (run 22: +65.3 ps) and the worst path into them, from
+``header_loop.loaded``, +9.0 ps (run 22: +17.2 ps). The paths through the
+new enable register have +634.7 ps (setup into it), +52.1 ps (hold into
+it), +561.1 ps (setup from it into the window) and +120.4 ps (hold from it).
+
+Revision B's sign-off (signoff/cp_parser_eco.toml, with ``--record``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 217 s
+   PASS  equiv        6 of 6 items passed, 217 s
+   PASS  slack        39 of 39 items passed, 224 s
+   PASS  frozen       5 of 5 items passed, 314 s
+   PASS  clocks       16 of 16 items passed, 608 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cp_parser_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Setup +4.8 ps at SS and hold +6.8 ps at FF, on revision A's two paths;
+port-register skew 53.3 ps at SS. The frozen table reads no change to the
+clock tree, the pins, the pin order or the outline, and equivalence proves
+all 451 outputs and 5,640 registers equal to the resynthesized revision B
+RTL. Power reads 82.2 mW, IR drop 2.11% and 1.99%. ``make signoff`` exited
+without error: every step of it passed.
+
+Release, views and pin orders
+-----------------------------
+
+``make release-a`` and ``make release-b``, the two halves of ``make
+release``, ran on run 23's build from the checkout, with run 23's recorded
+figures in runs/signoff.csv, revision A's while revision B was being built:
+
+.. code-block:: text
+
+   make release-a FLOW_THREADS=4 FLOW_OUT=<run 23>/build/flow SIGNOFF_OUT=<run 23>/build/signoff
+   make release-b FLOW_THREADS=10 FLOW_OUT=<run 23>/build/flow SIGNOFF_OUT=<run 23>/build/signoff \
+     REVISION_B_DIR=<run 23>/build/revision_b
+
+Revision A's ended:
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cp_parser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Revision B's ended:
+
+.. code-block:: text
+
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS cp_parser_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+At a release the record check compares the measured figures with
+runs/signoff.csv as run 23's ``--record`` wrote it, and coverage and mutants
+count the design's own bench alone (99.5% of lines, 98.5% of branches, 26
+of 30 and 19 of 20 mutants).
+
+``make views`` wrote both revisions' views from run 23's final layouts,
+and every read-back check passed (netlist, both SDC modes, the abstract
+with 798 pins, and the SS, TT and FF models with 1,114 arc sets each).
+``make pin-order`` on both revisions wrote the committed files unchanged.
+
+Not checked, and left open
+--------------------------
+
+* Commit 0a07fc6 (the ECO router step) has been checked on run 22's
+  rebuilt ECO input only, not in a full run.
+* The port-register skew is set by one register of queue 0
+  (``release_register[3]``) that the tree builder leaves on an H-tree net,
+  one level above the others: 53.2 ps against 58.8 ps. The flow's rule for
+  early port registers does not catch it, since the flow counts 679 port
+  registers where sign-off counts 694; why the two counts differ was not
+  looked into.
+* Two gated branches (the fetcher's capture gate and one copy of tracker
+  1's gate) are kept off nets wider than 100 um and arrive about 50 ps late
+  at the clock tree stage. Timing closed with them as they are.
+* The flow's own clock report (FLW 502) reads ``clk``'s input buffer at
+  72.1 ps at every stage, on the flow's SDC, where the clock-slew script
+  reads 43.0 ps placed and 51.9 ps routed on the sign-off SDC. The cause of
+  the difference was not looked into.

@@ -262,3 +262,14 @@ DRC counts stay empty until routing is reached.
      - router 0; signoff drc passes
      - 17,648 with macros placed (57%), 18,091 final (58%); 6,351 of cells in sign-off
      - r10_release.rst
+   * - 23
+     - 9e916b7
+     - 3
+     - GDS on a clock tree designed to one buffer's reach, with the ECO stage and its last round, the whole sign-off (SIGNOFF PASS), revision B (SIGNOFF PASS) and the clock-slew script passing (0 of 7,281 tree pins over 60 ps, worst 51.9 ps), one clean run of one commit: release 1.1
+     - +4.8 final (-13.3 routed, +1.1 at global route after repair)
+     - 0
+     - +6.8
+     - 0
+     - router 0; signoff drc passes
+     - 17,648 with macros placed (57%), 18,022 final (58%); 6,282 of cells in sign-off
+     - r11_designed_tree.rst

@@ -24,17 +24,17 @@ cp_parser_eco,bench_header_rate_fill,1
 cp_parser_eco,bench_payload_rate,4.0105
 cp_parser_eco,bench_regbus_latency_cycles,8
 cp_parser_eco,bench_regwrite_rate,2
-cp_parser_eco,cell_area_um2,6351.62
+cp_parser_eco,cell_area_um2,6282.83
 cp_parser_eco,core_area_um2,31041.8
 cp_parser_eco,die_area_um2,32563.2
 cp_parser_eco,eco_cells_added_moved,7
 cp_parser_eco,excepted_endpoints,348
 cp_parser_eco,exceptions,19
-cp_parser_eco,hold_slack_ns,0.002571
+cp_parser_eco,hold_slack_ns,0.006812
 cp_parser_eco,max_delays_ns,1.176
 cp_parser_eco,period_ns,1.176
-cp_parser_eco,power_mw,82.3965
-cp_parser_eco,setup_slack_ns,0.003255
+cp_parser_eco,power_mw,82.2129
+cp_parser_eco,setup_slack_ns,0.004811
 cp_parser_eco,synth_cells,38869
 cp_parser_eco,timed_endpoints,27161
-cp_parser_eco,wire_length_um,597490
+cp_parser_eco,wire_length_um,592013
