@@ -71,7 +71,7 @@ Run 21
 ------
 
 Run 21 is ``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` in a
-clean clone of commit 982bfff, with ../shared beside it and an empty home
+clean clone of commit 982bfff, with the locked limits beside it and an empty home
 folder, started at 15:54 UTC and left alone to its end. Every stage up to
 detailed routing repeated run 19's figures exactly:
 

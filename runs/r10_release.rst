@@ -2,7 +2,7 @@ Run 22: release 1.0
 ===================
 
 Run 22 is ``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` in a
-clean clone of commit 71f8919, with ../shared beside it and an empty home
+clean clone of commit 71f8919, with the locked limits beside it and an empty home
 folder, started at 20:42 UTC on 25 December 2026 and left alone to its end.
 Nothing was copied in: every database was built by the run, and the ECO
 stage and its last round (flow/eco_vt.tcl) ran as the flow's own stages.

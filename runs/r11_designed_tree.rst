@@ -102,7 +102,7 @@ Run 23
 ------
 
 Run 23 is ``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` in a
-clean clone of commit 9e916b7, with ../shared beside it and an empty home
+clean clone of commit 9e916b7, with the locked limits beside it and an empty home
 folder, started at 05:08 UTC on 26 December 2026 and left alone to its end.
 Nothing was copied in. Two earlier starts of the same run, on commits
 c819bb6 and 6352147, were stopped during synthesis and routing when the
