@@ -590,8 +590,8 @@ for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
       dict incr repairs moved
 
       # A group buffer that feeds this driver alone moves with it, or the
-      # move leaves a long wire on the group's net: 63 um and 59.6 ps routed
-      # on the trial of commit c819bb6.
+      # move leaves a long wire on the group's net: 63 um and 59.6 ps on the
+      # routed trial of run 23's record.
       set feed [[$driver findITerm A] getNet]
       set feed_driver "NULL"
       set feed_loads 0

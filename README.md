@@ -29,8 +29,8 @@ read 100 tree pins over the limit, worst 137.0 ps.
 
 Commits after 9e916b7 change the release target (5467c01, which splits
 ``make release`` into one target per configuration and rebuilds nothing),
-documents, run records and run 23's recorded figures, and one flow script:
-commit 0a07fc6 routes again, before the ECO router starts, the nets whose
+documents, run records and run 23's recorded figures, a comment in
+flow/cts.tcl, and one flow script: commit 0a07fc6 routes again, before the ECO router starts, the nets whose
 routed wire ends on one of their own pins, which stopped the ECO routers of
 runs 19 and 22 (DRT-1231). It was checked on run 22's rebuilt ECO input,
 where the router then reached 0 markers at its first attempt, but has not
