@@ -33,8 +33,8 @@ clean:
 	rm -rf build/*
 
 # Revision B: CP_CTRL.FILL_EN. The patch is applied to a copy of the sources,
-# and the ECO adds the register to revision A's final layout, which stays as
-# it is in REVISION_A_FLOW.
+# and the ECO builds the register from spare cells of revision A's final
+# layout by rewiring them in metal, which leaves REVISION_A_FLOW as it is.
 REVISION_B_DIR ?= build/revision_b
 REVISION_A_FLOW ?= $(FLOW_OUT)
 revision_b_src := $(REVISION_B_DIR)/src
@@ -44,9 +44,9 @@ revision_b_signoff := $(abspath $(REVISION_B_DIR))/signoff
 revision_b_vars := -D revision_a=$(abspath $(REVISION_A_FLOW)) -D revision_b=$(abspath $(REVISION_B_DIR))
 
 .PHONY: revision-b revision-b-src revision-b-bench revision-b-synth revision-b-eco revision-b-finish revision-b-count \
-  revision-b-scan-shift revision-b-signoff
+  revision-b-scan-shift revision-b-clock-slew revision-b-signoff
 
-revision-b: revision-b-bench revision-b-count revision-b-scan-shift revision-b-signoff
+revision-b: revision-b-bench revision-b-count revision-b-scan-shift revision-b-clock-slew revision-b-signoff
 
 revision-b-src: $(revision_b_src)/design.json
 revision-b-eco: $(revision_b_flow)/eco_revision_b.odb
@@ -83,6 +83,9 @@ revision-b-count: revision-b-finish
 
 revision-b-scan-shift: revision-b-finish
 	$(MAKE) scan-shift FLOW_OUT=$(revision_b_flow) FINISH_FROM=eco_revision_b REVISION_A_FLOW=$(REVISION_A_FLOW)
+
+revision-b-clock-slew: revision-b-finish
+	$(MAKE) clock-slew FLOW_OUT=$(revision_b_flow) FINISH_FROM=eco_revision_b REVISION_A_FLOW=$(REVISION_A_FLOW)
 
 # The record check reads runs/signoff.csv from the project root, which for
 # revision B is the copy: the checkout's record goes in, and with --record the

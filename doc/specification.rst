@@ -451,7 +451,14 @@ and 121 ps routed. A gate kept off a wider net arrives late by up to one
 level. Drivers whose nets the raised gates load beyond the target are then
 sized up. Leaves of registers on port paths that arrive more than 35 ps
 before the mean get a delay buffer, because the port budgets count from the
-mean arrival.
+mean arrival. The port registers are those that sign-off counts for
+port-register skew: every register behind a data input or ahead of an
+output of ``clk``'s interfaces, the scan ports included. The first and last
+flop of each chain are such registers, so the chains are stitched again leaf
+by leaf before these registers are found (694 on run 23's tree, where the
+AXI, register-bus and micro-engine ports alone gave 679 and left out
+``queue[0].prefetch.release_register[3]``, the last flop of chain 5 and
+the earliest port register at 53.2 ps before the mean).
 
 A clock gate whose registers spread over more than 130 um (half perimeter)
 is cloned for each group of them before the tree is built, and each copy is
@@ -493,8 +500,130 @@ Global routing reserves a double-width, double-spacing track for the trunk
 nets on the clock layers M4 to M7, and detailed routing lays them at normal
 width with double spacing, because the kit's rectangle-only rule on M2 to M7
 left RECTONLY markers where a double-width trunk wire meets its own vias
-(design review DR-18). Scan chains are stitched again leaf by leaf after the
-tree.
+(design review DR-18).
+
+The flow's own slew report at the tree stage estimates the clock ports'
+nets without the SDC's port load, which the placement estimate would
+otherwise count twice, as pin and as wire capacitance. It then reads the
+input buffer of ``clk`` as the clock-slew script does (43.0 ps on run 23's
+tree, where the doubled load read 72.1 ps).
+
+Spare cells
+-----------
+
+Revision A carries groups of spare cells, so that a late change can be made
+in metal alone. A group holds a scan flop, eleven gates and a tie-low cell
+that ties every input of the group, including the flop's clock, scan enable,
+scan input and data. Outputs are left open.
+
+=========== ============================== ===== ============================================
+function    cell                           count used for
+=========== ============================== ===== ============================================
+register    SDFHx1                         1     a new register with scan
+inverter    INVx2                          2     the register's output (QN only), a complement
+buffer      BUFx4f                         1     a net into the fence, a long branch
+two-input   NAND2x1, NOR2x1, AND2x2, OR2x2 4     decode and read-back terms
+complex     OA21x2                         2     a register's hold and next-state terms
+complex     AOI22x1                        1     a two-way select
+hold delay  HB1xp67                        1     a hold fix
+tie         TIELOx1                        1     the group's inputs
+=========== ============================== ===== ============================================
+
+The contents follow from revision B's change mapped onto one group. The
+``FILL_EN`` register takes the SDFHx1 and its output the INVx2. Its hold term
+(``CP_CTRL`` write or core reset) and next-state term take the two OA21x2.
+The read-back term and its merge into bit 8 take the OR2x2 and AND2x2, or
+the NOR2x1 and OR2x2 where the read term is active high. The enable into the
+header loop takes the BUFx4f of a group inside the fence. The complements of
+the control write and of its data already exist in revision A. The other
+cells serve the fixes that a late change usually needs: a NAND2 and a NOR2
+for a decode, an AOI22 for a select, a second inverter and a hold delay
+cell. A group occupies 5.1 um of row (1.39 um2).
+
+A spare at a Manhattan distance from the path that it joins adds that
+distance of wire twice. ``make spare-reach`` gives the delay that one spare
+adds between a BUFx2 and a flop, with the spare at a distance from both, at
+the slow corner on placement estimates:
+
+=========== ====== ====== ====== ====== ====== ====== ======
+spare       0 um   10 um  20 um  30 um  40 um  50 um  60 um
+=========== ====== ====== ====== ====== ====== ====== ======
+INVx2       11.3   24.2   39.9   56.0   69.5   83.7   99.8
+BUFx4f      17.9   29.3   41.0   54.2   68.0   82.2   94.8
+NAND2x1     17.7   39.5   57.4   74.7   94.7   115.7  137.4
+NOR2x1      15.7   35.4   53.1   69.0   86.9   106.0  125.8
+AND2x2      19.3   33.2   49.2   65.1   78.0   91.6   105.8
+OR2x2       20.4   34.0   50.9   68.1   81.9   96.5   111.8
+OA21x2      21.6   36.4   53.5   70.2   84.0   98.5   113.8
+AOI22x1     20.1   41.6   57.7   74.4   93.5   113.6  134.4
+HB1xp67     20.4   48.4   69.9   94.2   118.7  144.1  170.3
+=========== ====== ====== ====== ====== ====== ====== ======
+
+Delays are in ps. On a square grid of groups at a pitch, no point lies
+farther than one pitch from a group. The header loop's offset loop has
+77.8 ps of setup slack at SS (run 23). With 10 ps kept for the routed
+wires, one gate in that loop may add 67.8 ps, which every gate meets at
+20 um (57.7 ps at most) and the NAND2 and AOI22 miss at 30 um. The groups in
+the fence therefore stand at a 20 um pitch. The register-bus ports have
+161.9 ps (``rb_`` outputs) and 163.1 ps (credit inputs) of setup slack at SS
+(run 23). A two-level change there, a NAND2 and an inverter from a group
+40 um away, adds at most 106.0 ps and leaves 56 ps, and 35 ps would be left
+at 50 um. The groups elsewhere therefore stand at a 40 um pitch.
+
+The grid points are the centres of equal tiles of the core at no more than
+40 um and of the fence at no more than 20 um. A core point on the fence, on
+a macro with its halo or in a channel is moved just outside it, to the
+nearest point that is free, and dropped if another point lies within half a
+pitch. Where placed cells are then still farther than 40 um from every
+point, as beside the macros, a group is added at the farthest such cell
+until none is left. Cells in the channels between facing memories are left
+out of that rule, because the channels take no spares. The groups are
+placed after legal placement and before the tree, on free sites near their
+points with every other cell locked, and the channels are held by hard
+copies of their blockages for that step. They are then fixed and marked
+dont_touch, so that no later step sizes, moves or removes them, and the
+groups in the fence join the header loop's group. On run 23's placed layout
+this gives 27 groups, 10 of them in the fence, of 351 cells and 37.8 um2,
+which is 0.6% of the cell area.
+
+The spare flop is tied off rather than made a sink of the tree. A new
+register must join an existing clock leaf and scan chain, and for
+``FILL_EN`` that is a leaf of the control registers' gated clock, which no
+spare placed in advance could be given. A tied flop is no sink, so the tree
+builder leaves it alone and no leaf carries pins that serve nothing. Scan
+stitching skips flops with a tied clock, so the chains keep their length.
+The ECO connects the flop's clock to the leaf of the register that it joins,
+one more clock pin on that leaf, and puts the flop between two neighbours of
+that leaf's chain.
+
+``make check-floorplan`` and ``make check-layout`` check that every group of
+the placement's plan is whole, fixed, tied, within 12 um of its point, on
+its side of the fence and out of the channels, and that every placed cell
+outside the channels lies within 40 um of a whole group.
+``FLOORPLAN_CHECK_FAULT=spare`` removes one group to show the check
+failing.
+
+Revision B layout
+-----------------
+
+Revision B is a metal-only change on revision A's final layout. The ECO
+script finds its anchors by query, as before: the eight tied-low enable
+pins of the all-ones decode, the ``CP_CTRL`` write and address decode, the
+read-back term of bit 8, the core reset and a pair of chain neighbours on
+the control registers' leaf. Each function then takes the nearest free spare
+of its cell, where a spare is free while all its inputs are on its group's
+tie net. The register, its inverter and the two OA21x2 are taken nearest the
+``CP_CTRL`` enable register, the read-back pair nearest the read term's
+load, and the enable buffer from the fence's groups nearest the enable pins.
+The eight enable pins leave their tie cells, which stay in place with their
+outputs open. No cell is added, moved, resized or removed, and the fill
+stays as it is.
+
+The nets whose pins changed lose their wires and are routed again, first
+globally and incrementally and then by the detailed router. Signals route
+on M2 to M7 with their vias down to M1, so the change may touch M1 to M7 and
+V1 to V6, while M8, M9, V7 and V8 stay as revision A left them. Timing that
+the change breaks is fixed with spares and rerouting only.
 
 RTL freeze
 ----------

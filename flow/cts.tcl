@@ -760,26 +760,41 @@ proc balance_gates {} {
 }
 balance_gates
 
+# Chains stitched by location join flops of different leaves, whose clocks
+# differ by up to 60 ps at the fast corner, so nearly every scan input would
+# need hold buffers. They are stitched again leaf by leaf, before the port
+# registers are found, because each chain's first and last flop is a port
+# register and the last one sits on the earliest leaf of its band.
+estimate_parasitics -placement
+stitch_scan_chains leaf
+
 # Registers on port paths must stay near the mean arrival, since the port
 # budgets count from it: run 17's fetcher.axi_araddr[37] was 65 ps early.
-# The leaf of an early one gets a delay buffer before it.
+# The leaf of an early one gets a delay buffer before it. Every data port
+# timed against clk counts, as in sign-off, so the scan ports do too: run 23's
+# queue[0].prefetch.release_register[3] drives scan_out[5] and was the
+# earliest port register, 53.2 ps before the mean.
 estimate_parasitics -placement
+set clock_pins [lsearch -all -inline -not -glob [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  list [get_property [get_cells -of_objects $pin] ref_name] $pin
+}] fakeram*]
+set clock_pins [lmap entry $clock_pins {lindex $entry 1}]
+set clocked [dict create]
+foreach pin $clock_pins {
+  dict set clocked [get_full_name [get_cells -of_objects $pin]] 1
+}
 set port_registers [dict create]
-set inputs [get_ports -filter "direction == input" {axi_* rb_* me_*}]
-set outputs [get_ports -filter "direction == output" {axi_* rb_* me_*}]
+set inputs [get_ports -filter "direction == input" {axi_* rb_* me_* scan_in*}]
+set outputs [get_ports -filter "direction == output" {axi_* rb_* me_* scan_out*}]
 foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
   if {[get_property $pin is_port]} {
     continue
   }
   set cell [get_cells -of_objects $pin]
-  if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+  if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]] && [dict exists $clocked [get_full_name $cell]]} {
     dict set port_registers [get_full_name $cell] 1
   }
 }
-set clock_pins [lsearch -all -inline -not -glob [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  list [get_property [get_cells -of_objects $pin] ref_name] $pin
-}] fakeram*]
-set clock_pins [lmap entry $clock_pins {lindex $entry 1}]
 set total 0.0
 foreach pin $clock_pins {
   set total [expr {$total + [get_property $pin arrival_max_rise]}]
@@ -878,11 +893,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_skew -setup -corner slow > $reports/cts_skew.txt
-
-# Chains stitched by location join flops of different leaves, whose clocks
-# differ by up to 60 ps at the fast corner, so nearly every scan input would
-# need hold buffers. They are stitched again leaf by leaf.
-stitch_scan_chains leaf
 estimate_parasitics -placement
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -935,7 +945,23 @@ report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew ca
 report_checks -path_delay min -corner fast -group_path_count 20 > $reports/cts_hold.txt
 report_clock_skew -setup -corner slow >> $reports/cts_skew.txt
 report_clock_skew -hold -corner fast >> $reports/cts_skew.txt
-report_clock_slew cts
 report_corner_slack cts
+
+# A placement estimate made after set_load counts the port's load twice, as
+# pin and as wire capacitance. On run 23 that read 72.1 ps at clk's input
+# buffer, where the SDC's load counted once gives 43.0 ps, as in the
+# clock-slew script. The clock ports' nets are estimated without their loads
+# before the slew is read, and the loads are then set back.
+set port_loads {}
+foreach port $::env(CLOCK_PORTS) {
+  set sta_port [get_ports $port]
+  lappend port_loads $sta_port [expr {[sta::port_ext_pin_cap $sta_port max] * 1e15}]
+  set_load -pin_load 0 $sta_port
+}
+estimate_parasitics -placement
+foreach {sta_port load} $port_loads {
+  set_load -pin_load $load $sta_port
+}
+report_clock_slew cts
 
 write_db $out/cts.odb

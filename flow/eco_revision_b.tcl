@@ -34,24 +34,66 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The legalizer moves the new cells to free sites near these points.
-proc add_cell {master name point} {
-  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  $cell setLocation {*}$point
-  $cell setPlacementStatus PLACED
-  return $cell
-}
-
 proc add_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
+# Every net that gains or loses a pin is noted, so that it can lose its wires
+# and be routed again.
+set changed [dict create]
 proc connect {inst pin net} {
   set iterm [$inst findITerm $pin]
-  if {[$iterm getNet] ne "NULL"} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::changed [$old getName] 1
     $iterm disconnect
   }
   $iterm connect $net
+  dict set ::changed [$net getName] 1
+}
+
+# A spare is free while every input is still on its group's tie net.
+proc spare_free {inst} {
+  if {![regexp {^(spare\d+)_} [$inst getName] -> group]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${group}_low")} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# nearest free spare of a master to a point, optionally from a fence's group
+set used {}
+proc take_spare {master point purpose {fence ""}} {
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master || $inst in $::used || ![spare_free $inst]} {
+      continue
+    }
+    if {$fence ne "" && ([$inst getGroup] eq "NULL" || [[$inst getGroup] getName] ne $fence)} {
+      continue
+    }
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 730 "no free $master spare left for $purpose"
+  }
+  lassign $best distance inst
+  lappend ::used $inst
+
+  # Connecting a pin of a dont_touch instance is refused (ODB-0370), so the
+  # flag is cleared here and set again once the spare is wired.
+  $inst setDoNotTouch 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  utl::info FLW 731 [format "%s on %s, %.1f um from its anchor" $purpose [$inst getName] [expr {double($distance) / $dbu}]]
+  return $inst
 }
 
 # cells behind a net up to a depth, and the flops among them
@@ -317,34 +359,64 @@ if {$scan_before eq ""} {
 }
 utl::info FLW 714 "scan chain [$scan_before getName] -> new flop -> [$scan_after getName]"
 
-# FILL_EN register with the enable bits' write and hold terms, and its read-back term
-remove_fillers
+# FILL_EN on revision A's spare cells. Each function takes the nearest free
+# spare of its master (Manhattan distance between cell centres):
+#   register, its output inverter and both OA21 terms: near regs.enable_bits[0]
+#   read-back OR/AND (or NOR/OR) pair: near the read term's load
+#   enable buffer: a spare of the header loop's own groups, near the centroid
+#   of the enable pins
+#   missing inverters of the write and its data: INVx2, near their drivers
+# No cell is added, moved, resized or removed, so every layer below the
+# routing stays as revision A left it.
+set unrouted [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    dict set unrouted [$net getName] 1
+  }
+}
 global_route -start_incremental
 
 set here [centre $sibling]
-set flop [add_cell SDFHx1_ASAP7_75t_L {regs.fill_enable$_SDFFE_PN0P_} $here]
-set invert [add_cell INVx2_ASAP7_75t_L regs.fill_enable_invert $here]
-set hold [add_cell OA21x2_ASAP7_75t_L regs.fill_enable_hold $here]
-set next [add_cell OA21x2_ASAP7_75t_L regs.fill_enable_next $here]
+set flop [take_spare SDFHx1_ASAP7_75t_L $here "FILL_EN register"]
+set invert [take_spare INVx2_ASAP7_75t_L $here "FILL_EN inverter"]
+set hold [take_spare OA21x2_ASAP7_75t_L $here "FILL_EN hold term"]
+set next [take_spare OA21x2_ASAP7_75t_L $here "FILL_EN next state"]
 # An active-high term takes FILL_EN on the control register's address by an
 # OR; an active-low one takes its complement by an AND.
+set there [centre [$read_load getInst]]
 if {$term_low} {
-  set read [add_cell OR2x2_ASAP7_75t_L regs.fill_enable_read [centre [$read_load getInst]]]
-  set merge [add_cell AND2x2_ASAP7_75t_L regs.read_bit8_merge [centre [$read_load getInst]]]
+  set read [take_spare OR2x2_ASAP7_75t_L $there "FILL_EN read term"]
+  set merge [take_spare AND2x2_ASAP7_75t_L $there "bit 8 read merge"]
 } else {
-  set read [add_cell NOR2x1_ASAP7_75t_L regs.fill_enable_read [centre [$read_load getInst]]]
-  set merge [add_cell OR2x2_ASAP7_75t_L regs.read_bit8_merge [centre [$read_load getInst]]]
+  set read [take_spare NOR2x1_ASAP7_75t_L $there "FILL_EN read term"]
+  set merge [take_spare OR2x2_ASAP7_75t_L $there "bit 8 read merge"]
 }
+
+set x 0
+set y 0
+foreach iterm $enable_pins {
+  lassign [centre [$iterm getInst]] cx cy
+  incr x $cx
+  incr y $cy
+}
+set count [llength $enable_pins]
+set buffer [take_spare BUFx4f_ASAP7_75t_L [list [expr {$x / $count}] [expr {$y / $count}]] "enable buffer" header_loop]
 
 # inverters that the netlist may already hold
 if {$control_write_low eq ""} {
-  set cell [add_cell INVx1_ASAP7_75t_L regs.fill_enable_write_invert $here]
+  set driver ""
+  foreach iterm [$control_write getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set cell [take_spare INVx2_ASAP7_75t_L [centre $driver] "write inverter"]
   set control_write_low [add_net regs.control_write_n]
   connect $cell A $control_write
   connect $cell Y $control_write_low
 }
 if {$write_data eq ""} {
-  set cell [add_cell INVx1_ASAP7_75t_L regs.fill_enable_data_invert $here]
+  set cell [take_spare INVx2_ASAP7_75t_L [centre $write_bit] "write data inverter"]
   set write_data [add_net regs.write_data_8]
   connect $cell A [pin_net $write_bit QN]
   connect $cell Y $write_data
@@ -384,93 +456,59 @@ connect $merge B $read_net
 connect $merge Y $merged_net
 connect [$read_load getInst] [[$read_load getMTerm] getName] $merged_net
 
-# the enable into the header loop, buffered inside the fence beside its gates
-set x 0
-set y 0
-foreach iterm $enable_pins {
-  lassign [centre [$iterm getInst]] cx cy
-  incr x $cx
-  incr y $cy
-}
-set count [llength $enable_pins]
-set buffer [add_cell BUFx4f_ASAP7_75t_L header_loop.fill_enable_buffer [list [expr {$x / $count}] [expr {$y / $count}]]]
-[$block findGroup header_loop] addInst $buffer
+# The enable pins leave their tie cells, which stay in place with their
+# outputs open, and the tie nets go.
 set enable [add_net all_ones_filler]
 connect $buffer A $fill
 connect $buffer Y $enable
-foreach iterm $enable_pins {
+foreach iterm $enable_pins tie $ties {
+  set net [$iterm getNet]
   $iterm disconnect
   $iterm connect $enable
-}
-foreach tie $ties {
-  set net [pin_net $tie L]
-  odb::dbInst_destroy $tie
+  [$tie findITerm L] disconnect
+  dict unset changed [$net getName]
   odb::dbNet_destroy $net
 }
-global_connect
-
-# Only the new cells are legalized: every other cell is locked and then given
-# back its own status.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+dict set changed [$enable getName] 1
+foreach inst $used {
+  $inst setDoNotTouch 1
 }
 
-# Every net on a new cell lost or gained a pin, so it loses its wires and is
-# routed again. That covers the old scan connection and read-back term too.
-set changed [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
+# Every net whose pins changed loses its wires and is routed again: the new
+# nets, the spare groups' tie nets and every anchor net that gained or lost
+# a pin.
+set rewired 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
   }
 }
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 715 "[dict size $changed] nets routed again"
+utl::info FLW 715 "[dict size $changed] nets changed their pins, $rewired of them lost their wires"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_revision_b.rpt
-
-filler_placement $::env(FILL_CELLS)
-global_connect
 check_placement -verbose
+
 # cells added, removed, resized and moved against revision A
 set added 0
 set resized 0
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} {
-    continue
-  }
   if {![dict exists $before $name]} {
     incr added
     continue
   }
-  lassign [dict get $before $name] master location
+  lassign [dict get $before $name] master location status
   if {$master ne [[$inst getMaster] getName]} {
     incr resized
   }
-  if {$location ne [$inst getLocation]} {
+  if {$location ne [$inst getLocation] || $status ne [$inst getPlacementStatus]} {
     incr moved
   }
 }
-utl::info FLW 721 "revision B: $added cells added, [llength $ties] removed, $resized resized, $moved moved"
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+utl::info FLW 721 "revision B: $added cells added, $removed removed, $resized resized, $moved moved, [llength $used] spares used"
 
 # the router on the changed nets, in a process of its own, which writes
 # eco_revision_b.odb
@@ -479,6 +517,18 @@ set report [open $reports/eco_revision_b_drc.rpt]
 set markers [regexp -all {violation type} [read $report]]
 close $report
 utl::info FLW 720 "$markers router markers after routing the revision B nets ($attempts routing attempts)"
+
+# nets that the router drew again, for the timing script's layer count
+set rerouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $unrouted [$net getName]]} {
+    lappend rerouted [$net getName]
+  }
+}
+set file [open $reports/eco_revision_b_nets.txt w]
+puts $file [join $rerouted "\n"]
+close $file
+utl::info FLW 722 "[llength $rerouted] nets routed again"
 
 # timing of the new paths and of the header loop on the extracted wires, from
 # the routed layout

@@ -98,6 +98,12 @@ export CAP_MARGIN := 20
 export SETUP_MARGIN := 0
 export SETUP_REPAIR_PERCENT := 10
 export PLACE_REPAIR_MOVES := unbuffer,sizeup,swap,buffer,vt_swap
+export SPARE_PITCH := 35
+export SPARE_FENCE_PITCH := 15
+export SPARE_GROUP_REACH := 5
+export SPARE_TIE := TIELOx1_ASAP7_75t_L
+export SPARE_CELLS := flop:SDFHx1 inv0:INVx2 inv1:INVx2 buf:BUFx4f nand:NAND2x1 nor:NOR2x1 and:AND2x2 or:OR2x2 \
+  oa0:OA21x2 oa1:OA21x2 aoi:AOI22x1 delay:HB1xp67
 
 # clock tree
 export CLOCK_PORTS := clk hclk
@@ -146,7 +152,8 @@ export LAYER_MAP := $(KIT)/KLayout/asap7.lyt
 
 openroad_run = openroad -no_init -no_splash -exit -log $(FLOW_LOGS)/$(1).log flow/$(1).tcl
 
-.PHONY: synth floorplan pdn place cts groute route eco finish check-floorplan scan-shift clock-slew clock-reach check-layout \
+.PHONY: synth floorplan pdn place cts groute route eco finish check-floorplan scan-shift clock-slew clock-reach spare-reach \
+  check-layout \
   place-picture \
   flow-clean
 
@@ -171,7 +178,7 @@ $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/synth.v $(FLOW_SDC) constraints/func.sdc 
 $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/floorplan.odb flow/pdn.tcl
 	$(call openroad_run,pdn)
 
-$(FLOW_OUT)/placed.odb: $(FLOW_OUT)/pdn.odb flow/place.tcl flow/scan.tcl
+$(FLOW_OUT)/placed.odb: $(FLOW_OUT)/pdn.odb flow/place.tcl flow/scan.tcl flow/spares.tcl
 	$(call openroad_run,place)
 
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/placed.odb flow/cts.tcl
@@ -216,6 +223,13 @@ clock-reach:
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	$(call openroad_run,clock_reach)
 	cat $(FLOW_REPORTS)/clock_reach.txt
+
+# delay that a spare adds at a distance from its path, for the spare cell
+# section of the specification
+spare-reach:
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	$(call openroad_run,spare_reach)
+	cat $(FLOW_REPORTS)/spare_reach.txt
 
 clock-slew: $(FLOW_OUT)/final.gds
 	openroad -no_init -no_splash -exit -log $(FLOW_LOGS)/clock_slew.log scripts/clock_slew.tcl

@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 read_stage pdn.odb
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -150,9 +151,10 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP
   -sequence $::env(PLACE_REPAIR_MOVES)
 join_fence header_loop
 
-# legal placement
+# legal placement, then the spare groups on free sites
 detailed_placement
 optimize_mirroring
+place_spares
 if {[catch {check_placement -verbose} message]} {
   write_db $out/place_illegal.odb
   error $message

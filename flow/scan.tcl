@@ -75,6 +75,21 @@ proc clock_source {iterm} {
   return ""
 }
 
+# A spare flop has its clock tied low until an ECO wires it in, and stays
+# out of the chains until then.
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc stitch_scan_chains {{order location}} {
   set block [ord::get_db_block]
 
@@ -83,7 +98,7 @@ proc stitch_scan_chains {{order location}} {
   set core_flops {}
   set fabric_flops {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [tied_clock $inst]} {
       continue
     }
     lassign [$inst getLocation] x y

@@ -1,4 +1,5 @@
 source flow/scan.tcl
+source flow/spares.tcl
 
 set out $::env(FLOW_OUT)
 set failures 0
@@ -91,6 +92,14 @@ switch -- [expr {[info exists ::env(FLOORPLAN_CHECK_FAULT)] ? $::env(FLOORPLAN_C
       if {[string match BUF* [[$inst getMaster] getName]]} {
         $inst setLocation [expr {[$box xMax] + $halo / 4}] [$box yMin]
         break
+      }
+    }
+  }
+  spare {
+    foreach inst [$block getInsts] {
+      if {[string match spare05_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
       }
     }
   }
@@ -398,12 +407,133 @@ foreach inst [$block getInsts] {
 }
 check slvt {$slvt <= $slvt_limit * $cells} [format "%d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
+# spare groups: each of the plan whole, fixed, tied and near its point,
+# inside the fence where its point is, and clear of the channels
+set plan [open $out/spare_groups.txt]
+set groups [lmap line [split [string trim [read $plan]] "\n"] {string trim $line}]
+close $plan
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(SPARE_GROUP_REACH) * $dbu}]
+set fence_group [$block findGroup header_loop]
+set channels {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    lappend channels [$blockage getBBox]
+  }
+}
+set spare_faults {}
+set spare_area 0.0
+set spare_cells 0
+set centres {}
+foreach group $groups {
+  lassign $group name x y in_fence
+  set tie [$block findInst ${name}_tie]
+  if {$tie eq "NULL" || [[$tie findITerm L] getNet] eq "NULL"} {
+    lappend spare_faults "$name has no tie cell"
+    continue
+  }
+  set low [[$tie findITerm L] getNet]
+  set whole 1
+  foreach {function master} [concat tie $::env(SPARE_TIE) [spare_masters]] {
+    set inst [$block findInst ${name}_$function]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      lappend spare_faults "$name has no $master as $function"
+      set whole 0
+      continue
+    }
+    incr spare_cells
+    set box [$inst getBBox]
+    set spare_area [expr {$spare_area + [$box getDX] * double([$box getDY])}]
+    lassign [$inst getLocation] cx cy
+    if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
+      lappend spare_faults "${name}_$function is not fixed and untouchable"
+    }
+    if {abs($cx - $x) + abs($cy - $y) > $reach} {
+      lappend spare_faults "${name}_$function lies [format %.1f [micron [expr {abs($cx - $x) + abs($cy - $y)}]]] um from its point"
+    }
+    if {($in_fence && [$inst getGroup] ne $fence_group) || (!$in_fence && [$inst getGroup] ne "NULL")} {
+      lappend spare_faults "${name}_$function is on the wrong side of the fence"
+    }
+    foreach channel $channels {
+      if {[$box xMax] > [$channel xMin] && [$box xMin] < [$channel xMax] && [$box yMax] > [$channel yMin]
+          && [$box yMin] < [$channel yMax]} {
+        lappend spare_faults "${name}_$function lies in a channel"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne $low} {
+        lappend spare_faults "${name}_$function/[[$iterm getMTerm] getName] is not tied"
+      }
+      if {[$iterm isOutputSignal] && $function ne "tie" && [$iterm getNet] ne "NULL"} {
+        lappend spare_faults "${name}_$function/[[$iterm getMTerm] getName] is connected"
+      }
+    }
+  }
+  if {$whole} {
+    lappend centres [list $x $y $in_fence]
+  }
+}
+
+# every placed cell within a pitch of a whole group, and every cell of the
+# fence within the fence's pitch of one of its groups, but those in the
+# channels, which hold no spares
+set farthest 0
+set farthest_fenced 0
+set fence_box [lindex [[$fence_group getRegion] getBoundaries] 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare* [$inst getName]]
+      || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set in_channel 0
+  foreach channel $channels {
+    if {$x >= [$channel xMin] && $x < [$channel xMax] && $y >= [$channel yMin] && $y < [$channel yMax]} {
+      set in_channel 1
+    }
+  }
+  if {$in_channel} {
+    continue
+  }
+  set nearest 1e12
+  set nearest_fenced 1e12
+  foreach centre $centres {
+    lassign $centre cx cy fenced
+    set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - $y))}]
+    if {$fenced} {
+      set nearest_fenced [expr {min($nearest_fenced, abs($cx - $x) + abs($cy - $y))}]
+    }
+  }
+  set farthest [expr {max($farthest, $nearest)}]
+  if {$x >= [$fence_box xMin] && $x < [$fence_box xMax] && $y >= [$fence_box yMin] && $y < [$fence_box yMax]} {
+    set farthest_fenced [expr {max($farthest_fenced, $nearest_fenced)}]
+  }
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+check "spare groups" {[llength $groups] > 0 && [llength $spare_faults] == 0 && $farthest <= $::env(SPARE_PITCH) * $dbu
+  && $farthest_fenced <= $::env(SPARE_FENCE_PITCH) * $dbu} \
+  [format "%d groups, %d cells, %.1f um2 (%.2f%% of the cell area), every cell within %.1f um of a group and\
+ every fenced cell within %.1f um of a fence group %s" \
+  [llength $groups] $spare_cells [expr {$spare_area / $dbu / $dbu}] [expr {100 * $spare_area / $cell_area}] \
+  [micron $farthest] [micron $farthest_fenced] [join [lrange $spare_faults 0 9] {, }]]
+foreach fault $spare_faults { puts "  $fault" }
+
 # scan: every plain flop swapped but the marked synchronizer stages, and the chains traced port to port
 set plain 0
 set scan 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match SDFH* $name]} {
+  if {[string match SDFH* $name] && [tied_clock $inst]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $name]} {
     incr scan
   } elseif {[string match DFFHQN* $name]} {
     incr plain
@@ -420,7 +550,8 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-check "scan flops" {$plain == $excluded && $scan > 0} "$scan scan flops, $plain plain flops, $excluded synchronizer first stages"
+check "scan flops" {$plain == $excluded && $scan > 0} \
+  "$scan scan flops, $plain plain flops, $excluded synchronizer first stages, $spare_flops spare flops with a tied clock"
 
 proc next_in_chain {net} {
   set found {}

@@ -1,3 +1,5 @@
+source flow/scan.tcl
+
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -75,11 +77,18 @@ proc source_port {net} {
 set faults {}
 set chains {}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[tied_clock $inst]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
+puts "$scan_flops scan flops, $spare_flops spare flops with a tied clock"
+
 set enable_sources {}
 set stitched 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -13,13 +13,16 @@ synth = "$revision_b/synth/synth.v"
 odb = "$revision_b/flow/final.odb"
 gds = "$revision_b/flow/final.gds"
 
-# The ECO starts from revision A's final layout and must leave its clock tree,
-# pins, pin order and outline as they are.
+# The ECO starts from revision A's final layout and only rewires its spare
+# cells, so every cell and fill cell keeps its place. Signal routing stays on
+# M2 to M7 and its vias reach down to M1, which leaves the layers listed here
+# untouched.
 [frozen]
 start = "$revision_a/final.odb"
-keep = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["regs.fill_enable$_SDFFE_PN0P_"]
-reason = "regs.fill_enable$_SDFFE_PN0P_ is the FILL_EN register of CP_CTRL bit 8, a new sink on an existing leaf of the control registers' gated clock; no tree cell is added, moved or resized"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["spare*_flop"]
+reason = "the spare flop that the ECO wires in holds FILL_EN of CP_CTRL bit 8, a new sink on an existing leaf of the control registers' gated clock; no tree cell is added, moved or resized"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,283 @@
+# Spare cell groups on two regular grids: SPARE_PITCH over the core and
+# SPARE_FENCE_PITCH inside the header loop fence. Core points that fall on
+# the fence, a macro with its halo or a channel blockage are moved to the
+# nearest free point, and one within half a pitch of another is dropped.
+
+proc spare_masters {} {
+  set masters {}
+  foreach entry $::env(SPARE_CELLS) {
+    lassign [split $entry :] function master
+    lappend masters $function ${master}_ASAP7_75t_L
+  }
+  return $masters
+}
+
+proc spare_obstacles {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc spare_fence {block} {
+  set box [lindex [[[$block findGroup header_loop] getRegion] getBoundaries] 0]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc inside_box {x y box margin} {
+  lassign $box left bottom right top
+  expr {$x > $left - $margin && $x < $right + $margin && $y > $bottom - $margin && $y < $top + $margin}
+}
+
+# centres of equal cells that tile a box at no more than the pitch
+proc grid_points {box pitch} {
+  lassign $box left bottom right top
+  set columns [expr {int(ceil(($right - $left) / double($pitch)))}]
+  set rows [expr {int(ceil(($top - $bottom) / double($pitch)))}]
+  set step_x [expr {($right - $left) / double($columns)}]
+  set step_y [expr {($top - $bottom) / double($rows)}]
+  set points {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend points [list [expr {round($left + ($column + 0.5) * $step_x)}] [expr {round($bottom + ($row + 0.5) * $step_y)}]]
+    }
+  }
+  return $points
+}
+
+# nearest point just outside an obstacle that holds the point, free and in
+# the core; empty if there is none
+proc free_point {x y obstacles core_box margin} {
+  set blocked ""
+  foreach box $obstacles {
+    if {[inside_box $x $y $box $margin]} {
+      set blocked $box
+    }
+  }
+  if {$blocked eq ""} {
+    return [list $x $y]
+  }
+  lassign $blocked left bottom right top
+  set best ""
+  foreach candidate [list [list [expr {$left - 2 * $margin}] $y] [list [expr {$right + 2 * $margin}] $y] \
+                          [list $x [expr {$bottom - 2 * $margin}]] [list $x [expr {$top + 2 * $margin}]]] {
+    lassign $candidate cx cy
+    if {![inside_box $cx $cy $core_box [expr {-$margin}]]} {
+      continue
+    }
+    set free 1
+    foreach box $obstacles {
+      if {[inside_box $cx $cy $box $margin]} {
+        set free 0
+      }
+    }
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$free && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $cx $cy]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Each entry is a name, a point and whether it lies in the fence. Where the
+# grid leaves placed cells farther than a pitch from every group, as beside
+# the macros, a group is added at the farthest such cell until none is left.
+proc spare_points {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set fence [spare_fence $block]
+  set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
+  set margin [expr {round(1.5 * $dbu)}]
+  set obstacles [concat [spare_obstacles $block] [list $fence]]
+  set channels {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  set points {}
+  foreach point [grid_points $fence [expr {round($::env(SPARE_FENCE_PITCH) * $dbu)}]] {
+    lappend points [list {*}$point 1]
+  }
+  foreach point [grid_points $core_box $pitch] {
+    set point [free_point {*}$point $obstacles $core_box $margin]
+    if {$point eq ""} {
+      continue
+    }
+    lassign $point x y
+    set near 0
+    foreach other $points {
+      lassign $other ox oy
+      if {abs($ox - $x) < $pitch / 2 && abs($oy - $y) < $pitch / 2} {
+        set near 1
+      }
+    }
+    if {!$near} {
+      lappend points [list $x $y 0]
+    }
+  }
+
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE" || [string match spare* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest [expr {2 * ([$core xMax] + [$core yMax])}]
+    foreach point $points {
+      lassign $point px py
+      set nearest [expr {min($nearest, abs($px - $x) + abs($py - $y))}]
+    }
+    lappend cells [list $x $y $nearest]
+  }
+  while {1} {
+    lassign [lindex [lsort -real -index 2 $cells] end] x y nearest
+    if {$nearest <= $pitch} {
+      break
+    }
+    # A cell between close macros may have no free point near it, and then
+    # takes a group at its own place, but one in a channel counts as served
+    # without a group, since the channels take no spares.
+    set point [free_point $x $y $obstacles $core_box $margin]
+    if {$point eq ""} {
+      set point [list $x $y]
+      foreach box $channels {
+        if {[inside_box $x $y $box 0]} {
+          set point ""
+        }
+      }
+    }
+    if {$point ne ""} {
+      lappend points [list {*}$point 0]
+    }
+    set cells [lmap cell $cells {
+      lassign $cell cx cy nearest
+      if {$cx == $x && $cy == $y} {
+        set nearest 0
+      }
+      if {$point ne ""} {
+        set nearest [expr {min($nearest, abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy))}]
+      }
+      list $cx $cy $nearest
+    }]
+  }
+
+  set named {}
+  foreach point $points {
+    lappend named [list [format spare%02d [llength $named]] {*}$point]
+  }
+  return $named
+}
+
+# Every group gets its cells and a tie-low cell at its point. The legalizer
+# then moves only the new cells, to the nearest free sites, and they are
+# fixed there with dont_touch, so that no later stage sizes, moves or removes
+# them. The flop's clock, scan enable, scan input and data are tied low like
+# every other input, which keeps it out of the clock tree and the chains.
+proc place_spares {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set group [$block findGroup header_loop]
+  set core [$block getCoreArea]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set points [spare_points $block]
+  set plan [open $::out/spare_groups.txt w]
+  foreach point $points {
+    puts $plan $point
+  }
+  close $plan
+  set spares {}
+  foreach point $points {
+    lassign $point name x y in_fence
+    set tie [odb::dbInst_create $block [$db findMaster $::env(SPARE_TIE)] ${name}_tie]
+    set low [odb::dbNet_create $block ${name}_low]
+    [$tie findITerm L] connect $low
+    set cells [list $tie]
+    foreach {function master} [spare_masters] {
+      set cell [odb::dbInst_create $block [$db findMaster $master] ${name}_$function]
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $low
+        }
+      }
+      lappend cells $cell
+    }
+    # two rows of about equal width, abutted around the point
+    set rows [list {} {}]
+    set widths {0 0}
+    foreach cell [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $cells] {
+      set row [expr {[lindex $widths 0] <= [lindex $widths 1] ? 0 : 1}]
+      lset rows $row [concat [lindex $rows $row] [list $cell]]
+      lset widths $row [expr {[lindex $widths $row] + [[$cell getMaster] getWidth]}]
+    }
+    set row_height [[$tie getMaster] getHeight]
+    set bottom [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    foreach row $rows width $widths offset {0 1} {
+      set left [expr {[$core xMin] + (($x - $width / 2 - [$core xMin]) / $site) * $site}]
+      foreach cell $row {
+        $cell setLocation $left [expr {$bottom + $offset * $row_height}]
+        $cell setPlacementStatus PLACED
+        incr left [[$cell getMaster] getWidth]
+        if {$in_fence} {
+          $group addInst $cell
+        }
+      }
+    }
+    lappend spares {*}$cells
+  }
+  global_connect
+
+  set new [dict create]
+  foreach cell $spares {
+    dict set new $cell 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  # The legalizer ignores soft blockages, so hard copies keep the spares out
+  # of the channels while it runs.
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend hard [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  detailed_placement
+  foreach blockage $hard {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set area 0.0
+  foreach cell $spares {
+    $cell setPlacementStatus FIRM
+    $cell setDoNotTouch 1
+    set master [$cell getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 305 [format "%d spare groups (%d in the fence), %d cells, %.1f um2" [llength $points] \
+    [llength [lsearch -all -index 3 $points 1]] [llength $spares] [expr {$area / $dbu / $dbu}]]
+}
