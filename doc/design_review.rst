@@ -365,3 +365,124 @@ its standing.
        ``OVERRUN`` error that halts only its context. The end is known before
        the packet starts, so nothing of it leaves.
      - ``test=errors`` (eight overrun kinds in both levels)
+
+Spare cells and metal-only revision B
+-------------------------------------
+
+The spare-cell plan of revision A and the metal-only ECO of revision B were
+reviewed against the requirements, the specification and the plan before
+the run that builds them, by working concrete cases through them. Each
+finding is entered here with its standing. SP-1 was inferred from a small
+netlist and did not hold on the spared layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - A spare SDFHx1 whose clock pin is on its group's tie net has no
+       clock. OpenSTA's ``check_setup`` lists such a pin as an unclocked
+       register pin, and ``set_case_analysis`` on the pin does not change
+       that (tried on a netlist of one TIELOx1 and two SDFHx1 of the kit).
+       Revision A's final netlist then holds 27 unclocked flops and revision
+       B's 26, so the sign-off check that needs ``check_setup`` clean is
+       expected to fail on either revision.
+     - serious
+     - None needed. Sign-off's constrained, clocks, sdc and exceptions checks
+       pass on run 23's final layout with 29 tied spare groups, so a tied
+       clock pin is not counted as an unconstrained endpoint there. The
+       flop stays tied.
+     - signoff constrained and clocks on a spared copy of run 23's layout,
+       and on both revisions of run 24
+   * - SP-2
+     - The fence pitch of 20 um assumes that every spare stands on its grid
+       point, but the group check lets a group's cells lie 12 um from it, so
+       a fence cell can be 32 um from the nearest NAND2, which adds 74.7 ps
+       at 30 um against the 67.8 ps that the offset loop can give. At 30 um
+       the NOR2x1 (69.0 ps), OR2x2 (68.1 ps) and OA21x2 (70.2 ps) also miss,
+       not only the NAND2 and AOI22, and HB1xp67 misses at 20 um (69.9 ps),
+       although the text says every gate meets 20 um. A NAND2 and an
+       inverter of one fence group at 20 um add 57.4 + 11.3 = 68.7 ps, so the
+       loop has room for one gate and not for two in series. The group check
+       measures fence cells against 40 um, so a fence cell 35 um from every
+       group passes.
+     - minor
+     - The fence groups stand at a pitch of at most 15 um and the other
+       groups at most 35 um, and a group's cells lie within 5 um of its
+       point, so no path is farther than 20 um or 40 um from a group. The
+       specification corrects the gates that miss at 30 um and says that the
+       loop has room for one gate. The group check measures fenced cells
+       against the fence pitch.
+     - ``make check-floorplan`` and ``make check-layout``, spare groups
+   * - SP-3
+     - The 40 um pitch is derived for a NAND2 and an inverter of one group,
+       where the second cell adds only its own delay (94.7 + 11.3 = 106.0
+       ps). A change that needs two cells of a kind that a group holds once,
+       such as two NAND2 in series on an ``rb_`` output, takes the second
+       from another group. A path at a tile corner of the 40 um grid is
+       40 um from all four groups, so both NAND2 add their full detour,
+       94.7 + 94.7 = 189.4 ps against 161.9 ps of slack, 27.5 ps short.
+     - minor
+     - The specification (Spare cells) says that the pitch covers a change
+       whose gates in series come from one group, and that another cell of
+       the group (the AOI22 with one pair tied low as a NAND2) takes the
+       function of a second gate of a kind that the group holds once.
+     - not covered
+   * - SP-4
+     - The ``[frozen]`` exception of revision B's configuration names
+       ``spare*_flop``, which matches all 27 spare flops while the ECO wires
+       one. A revision B that hung a second spare flop on a clock net passes
+       the ``clock_tree`` check.
+     - minor
+     - None. Which group's flop is nearest follows from revision A's
+       placement, which the configuration cannot know ahead of the run, so
+       the exception stays a pattern. The ECO prints the spares that it
+       takes, and the ECO count lists every rewired cell.
+     - ECO count (rewired cells); the pattern is a known gap of the frozen
+       check
+   * - SP-5
+     - The specification (Revision B layout) keeps the clock tree as built,
+       but the ECO runs a plain ``detailed_route`` over the whole layout,
+       whose repair passes rip up and redraw any net near a marker, the
+       tree's nets included. The ``clock_tree`` check compares the tree's
+       cells, places and sinks and not its wires, the layer check covers V7
+       to M9 only, and ``eco_count`` counts rerouted nets without naming
+       them. A trunk net redrawn by the ECO would change the insertion delay
+       while every check passes. The ECO also destroys the whole wire of
+       every anchor net that gains a pin, so the control registers' clock
+       leaf, a scan enable branch and the reset branch of ``cp_regs`` are
+       routed anew rather than extended.
+     - minor
+     - The ECO count names the clock nets among the nets whose wires differ
+       from revision A's. It does not fail on them, since the router's
+       repair passes may redraw a clock net without changing its cells.
+     - ECO count of run 24, clock-slew script on revision B
+   * - SP-6
+     - The new register may stand a pitch plus 12 um (52 um) from the
+       control registers' leaf, which was built for 15 registers within
+       25 um, so the leaf's wire and slew grow. ``make revision-b`` runs no
+       clock-slew script, and sign-off judges clock-pin slew at typical,
+       where the slow corner reads about 1.55 times as much (DR-12). The
+       ECO's timing script reports only the paths through the new nets and
+       the offset loop, in the func mode, where ``scan_en`` is held at 0, so
+       the two new scan links before and after the register have no hold
+       figure until the full sign-off, and the other registers of the leaf
+       and of the rerouted anchor nets have none in the ECO's report.
+     - minor
+     - ``make revision-b`` runs the clock-slew script on revision B's final
+       layout at SS, TT and FF in both modes. The scan links' hold is judged
+       by sign-off's slack check in the shift mode at FF.
+     - ``make revision-b`` (clock slew); signoff slack, shift mode, of
+       revision B
+   * - SP-7
+     - By the kit's LEF the 13 cells of a group are 5.18 um wide and cover
+       1.40 um2, not 5.1 um and 1.39 um2. The plan's 37.8 um2 for 27 groups
+       follows from 1.40 um2.
+     - minor
+     - The specification reads 5.18 um and 1.40 um2.
+     - ``make check-floorplan``, spare groups (area of the groups)

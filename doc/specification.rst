@@ -538,7 +538,8 @@ header loop takes the BUFx4f of a group inside the fence. The complements of
 the control write and of its data already exist in revision A. The other
 cells serve the fixes that a late change usually needs: a NAND2 and a NOR2
 for a decode, an AOI22 for a select, a second inverter and a hold delay
-cell. A group occupies 5.1 um of row (1.39 um2).
+cell. A group occupies 5.18 um of row (1.40 um2), placed as two abutted rows
+of about 2.6 um around its point.
 
 A spare at a Manhattan distance from the path that it joins adds that
 distance of wire twice. ``make spare-reach`` gives the delay that one spare
@@ -559,32 +560,45 @@ AOI22x1     20.1   41.6   57.7   74.4   93.5   113.6  134.4
 HB1xp67     20.4   48.4   69.9   94.2   118.7  144.1  170.3
 =========== ====== ====== ====== ====== ====== ====== ======
 
-Delays are in ps. On a square grid of groups at a pitch, no point lies
-farther than one pitch from a group. The header loop's offset loop has
-77.8 ps of setup slack at SS (run 23). With 10 ps kept for the routed
-wires, one gate in that loop may add 67.8 ps, which every gate meets at
-20 um (57.7 ps at most) and the NAND2 and AOI22 miss at 30 um. The groups in
-the fence therefore stand at a 20 um pitch. The register-bus ports have
-161.9 ps (``rb_`` outputs) and 163.1 ps (credit inputs) of setup slack at SS
-(run 23). A two-level change there, a NAND2 and an inverter from a group
-40 um away, adds at most 106.0 ps and leaves 56 ps, and 35 ps would be left
-at 50 um. The groups elsewhere therefore stand at a 40 um pitch.
+Delays are in ps. With groups at the centres of equal tiles no larger than
+a pitch, no point lies farther than that pitch from a group's point, and a
+group's cells stand within 5 um of it, so a spare's distance from a path is
+at most the pitch plus 5 um. The header loop's offset loop has 77.8 ps of
+setup slack at SS (run 23). With 10 ps kept for the routed wires, one gate
+in that loop may add 67.8 ps. Every logic gate meets that at 20 um (57.7 ps
+at most), while the NAND2, NOR2, OR2, OA21 and AOI22 miss it at 30 um, and
+a second gate in series does not fit (a NAND2 and an inverter add 68.7 ps
+at 20 um). The hold delay cell serves hold fixes only. The groups in the
+fence therefore stand at a pitch of at most 15 um. The register-bus ports
+have 161.9 ps (``rb_`` outputs) and 163.1 ps (credit inputs) of setup slack
+at SS (run 23). A two-level change there, a NAND2 and an inverter of one
+group 40 um away, adds at most 106.0 ps and leaves 56 ps, and 35 ps would
+be left at 50 um. The groups elsewhere therefore stand at a pitch of at most
+35 um. The pitch covers a change whose gates in series come from one group.
+Where a change needs a second gate of a kind that the group holds once,
+another cell of the same group takes its function (the AOI22 with one pair
+tied low as a NAND2), because a gate from a neighbouring group adds its own
+detour: two NAND2 from two groups 40 um away would add 189.4 ps.
 
 The grid points are the centres of equal tiles of the core at no more than
-40 um and of the fence at no more than 20 um. A core point on the fence, on
-a macro with its halo or in a channel is moved just outside it, to the
-nearest point that is free, and dropped if another point lies within half a
-pitch. Where placed cells are then still farther than 40 um from every
-point, as beside the macros, a group is added at the farthest such cell
-until none is left. Cells in the channels between facing memories are left
-out of that rule, because the channels take no spares. The groups are
+35 um and of the fence at no more than 15 um. A core point on the fence, on
+a macro with its halo or in a channel, or within 1.5 um of one, is moved
+3 um outside it, to the nearest point that is free, and dropped if another
+point lies within half a pitch. Where placed cells are then still farther
+than 35 um from every point, as beside the macros, a group is added at the
+nearest free point to the farthest such cell, or at the cell itself where
+close macros leave no free point, until none is left. Cells in the channels
+between facing memories are left out of that rule, because the channels
+take no spares. The groups are
 placed after legal placement and before the tree, on free sites near their
 points with every other cell locked, and the channels are held by hard
 copies of their blockages for that step. They are then fixed and marked
 dont_touch, so that no later step sizes, moves or removes them, and the
 groups in the fence join the header loop's group. On run 23's placed layout
-this gives 27 groups, 10 of them in the fence, of 351 cells and 37.8 um2,
-which is 0.6% of the cell area.
+this gives 41 groups, 21 of them in the fence, of 533 cells and 57.4 um2,
+which is 1.0% of the cell area, with every placed cell outside the channels
+within 31.3 um of a group's point and every cell of the fence within 13.2 um
+of a fence group's point.
 
 The spare flop is tied off rather than made a sink of the tree. A new
 register must join an existing clock leaf and scan chain, and for
@@ -597,9 +611,10 @@ one more clock pin on that leaf, and puts the flop between two neighbours of
 that leaf's chain.
 
 ``make check-floorplan`` and ``make check-layout`` check that every group of
-the placement's plan is whole, fixed, tied, within 12 um of its point, on
-its side of the fence and out of the channels, and that every placed cell
-outside the channels lies within 40 um of a whole group.
+the placement's plan is whole, fixed, tied, within 5 um of its point, on its
+side of the fence and out of the channels, that every placed cell outside
+the channels lies within 35 um of a whole group's point, and that every cell
+of the fence lies within 15 um of a whole fence group's point.
 ``FLOORPLAN_CHECK_FAULT=spare`` removes one group to show the check
 failing.
 
@@ -617,13 +632,19 @@ tie net. The register, its inverter and the two OA21x2 are taken nearest the
 load, and the enable buffer from the fence's groups nearest the enable pins.
 The eight enable pins leave their tie cells, which stay in place with their
 outputs open. No cell is added, moved, resized or removed, and the fill
-stays as it is.
+stays as it is. The ECO names the spares that it takes, and the frozen
+table excepts the spare flops from the clock tree's sinks by pattern,
+because which group's flop is nearest follows from revision A's placement.
 
 The nets whose pins changed lose their wires and are routed again, first
 globally and incrementally and then by the detailed router. Signals route
 on M2 to M7 with their vias down to M1, so the change may touch M1 to M7 and
-V1 to V6, while M8, M9, V7 and V8 stay as revision A left them. Timing that
-the change breaks is fixed with spares and rerouting only.
+V1 to V6, while M8, M9, V7 and V8 stay as revision A left them. The
+detailed router may redraw any net near one of its markers, so the ECO
+count names the clock nets whose wires differ from revision A's. Timing
+that the change breaks is fixed with spares and rerouting only. The
+clock-slew script runs on revision B's layout too, for the leaf that the new
+register joins.
 
 RTL freeze
 ----------
