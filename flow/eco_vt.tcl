@@ -161,6 +161,40 @@ for {set round 1} {$round <= $::env(ECO_VT_ROUNDS)} {incr round} {
 }
 utl::info FLW 702 "hold: $swaps cells from SLVT to LVT"
 
+# A hold path with no SLVT cell left gets an RVT inverter or buffer, the
+# only RVT cells that the flow reads, in place of an LVT one: run 24 ended at
+# -0.3 ps into a memory's address through LVT cells alone.
+set swaps 0
+for {set round 1} {$round <= $::env(ECO_VT_ROUNDS)} {incr round} {
+  set paths [paths_under min fast $hold_margin $reports/eco_vt_hold_rvt_$round.txt]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set changed 0
+  foreach cells $paths {
+    foreach entry $cells {
+      set inst [lindex $entry 0]
+      set master [$inst getMaster]
+      set other [flavour [$master getName] L R]
+      if {$other eq "" || [llength [get_lib_cells -quiet */$other]] == 0} {
+        continue
+      }
+      $inst swapMaster [$db findMaster $other]
+      if {[output_slack $inst max] < $setup_margin} {
+        $inst swapMaster $master
+      } else {
+        incr swaps
+        incr changed
+        break
+      }
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+utl::info FLW 703 "hold: $swaps cells from LVT to RVT"
+
 # The timer of this session is not read again after the swaps: on run 21's
 # layout it reported -503.1 ps of setup at SS after them, where a new session
 # on the written layout and the same parasitics read +6.9 ps. The finishing
