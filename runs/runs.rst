@@ -273,3 +273,14 @@ DRC counts stay empty until routing is reached.
      - router 0; signoff drc passes
      - 17,648 with macros placed (57%), 18,022 final (58%); 6,282 of cells in sign-off
      - r11_designed_tree.rst
+   * - 24
+     - 91a1dc4
+     - 3
+     - GDS with 41 spare groups and revision B as a metal-only change on them, one clean run of one commit: revision A SIGNOFF FAIL on hold alone (-0.25 ps at FF, one endpoint), every project script passing
+     - +3.8 final (-102.9 routed, -89.3 at global route before repair)
+     - 0
+     - -0.25
+     - 0
+     - router 0; signoff drc passes
+     - 6,357 of cells in sign-off (58.3%), 57.4 of them spares
+     - r12_spares.rst

@@ -1,0 +1,213 @@
+Run 24: spare cells and a metal-only revision B, release 1.2
+=============================================================
+
+Release 1.1 (run 23) had no spare cells, and its revision B added seven
+cells and removed eight tie cells, an all-layer change. Run 24 builds
+revision A with groups of spare cells and revision B as a metal-only change
+on them. It also takes up three loose ends of release 1.1's record: the
+flow's count of port registers, its reading of ``clk``'s input slew, and the
+first full run of the ECO router's pre-routing of cut pin wires
+(commit 0a07fc6).
+
+Design
+------
+
+The specification's spare cell section derives the plan (commit 91a1dc4):
+
+* A group holds an SDFHx1, two INVx2, a BUFx4f, a NAND2x1, NOR2x1, AND2x2
+  and OR2x2, two OA21x2, an AOI22x1, an HB1xp67 and a TIELOx1 that ties
+  every input, 5.18 um of row (1.40 um2). Revision B maps onto one group:
+  the flop, an inverter, both OA21x2, the OR2x2 and AND2x2, and a fence
+  group's BUFx4f.
+* ``make spare-reach`` (flow/spare_reach.tcl) gives the delay that one spare
+  adds at a distance from its path at SS. One gate in the header loop's
+  offset loop (77.8 ps of slack in run 23, 10 ps kept) reaches 20 um, and a
+  NAND2 and an inverter on a register-bus port (161.9 ps) reach 40 um.
+  With 5 um kept for a group's own spread, the fence's groups stand at a
+  pitch of at most 15 um and the others at most 35 um.
+* flow/spares.tcl places the groups after legal placement, before the tree,
+  on free sites with every other cell locked, with hard copies of the
+  channel blockages while it legalizes. They are fixed and dont_touch. The
+  flop's clock, scan enable, scan input and data are tied like every other
+  input, so the tree builder and scan stitching leave it alone.
+* flow/eco_revision_b.tcl keeps its anchor search and maps each function
+  onto the nearest free spare of its cell. It cuts the eight enable pins
+  from their tie cells, which stay in place, and routes again only the nets
+  whose pins changed: global routing between ``-start_incremental`` and
+  ``-end_incremental``, then the ECO router. It adds, moves, resizes and
+  removes nothing, and fill stays.
+* ``signoff/cp_parser_eco.toml`` keeps ``base_layers``, the clock tree (the
+  spare flops excepted as new sinks), pins, pin order and outline, and holds
+  M8, M9, V7 and V8 unchanged. The frozen check takes ``layers`` as the
+  layers that must not change, so the layers that the change routes on are
+  the others.
+
+Design review
+-------------
+
+The spare plan and the metal-only ECO were reviewed against the
+requirements, the specification and the plan before the run, by working
+concrete cases through them. The seven findings are SP-1 to SP-7 in the
+design review, each with its standing:
+
+* SP-1 (serious, inferred from a two-flop netlist): a tied spare flop might
+  count as an unclocked register in sign-off. Sign-off's constrained,
+  clocks, sdc and exceptions checks passed on a copy of run 23's final
+  layout with 29 tied groups, so the flop stays tied.
+* SP-2: the first pitches (40 and 20 um) left out a group's own spread, and
+  the specification named too few gates that miss at 30 um. The pitches
+  became 35 and 15 um with 5 um for the spread, and the group check now
+  measures fenced cells against the fence pitch.
+* SP-3: a change that takes a second gate from another group adds that
+  group's detour too. The specification says that one group serves a
+  change, with the AOI22 as a NAND2. Not covered by a test.
+* SP-4: the frozen table's exception ``spare*_flop`` matches every spare
+  flop. It stays a pattern, since the flop that the ECO takes follows from
+  revision A's placement. The ECO count names every rewired cell.
+* SP-5: the ECO router may redraw nets near its markers, clock nets too,
+  and the frozen clock-tree check compares cells, places and sinks only.
+  The ECO count now names the clock nets whose wires changed.
+* SP-6: revision B had no clock-slew run. ``make revision-b`` now runs the
+  clock-slew script on revision B's layout.
+* SP-7: a group is 5.18 um and 1.40 um2, not 5.1 um and 1.39 um2.
+
+Trials
+------
+
+On run 23's placed layout, with the settings of commit 91a1dc4:
+
+========================================== ======================================
+step                                       result
+========================================== ======================================
+spare groups                               41 groups (21 in the fence), 533 cells,
+                                           57.4 um2, 0.96% of the cell area;
+                                           largest legalizer move 2.4 um
+spare group check                          passes; every cell within 31.3 um of
+                                           a group, every fenced cell within
+                                           13.2 um of a fence group
+check with one group removed               fails: ``spare05 has no tie cell``
+clock tree (port registers, slew report,   694 port registers, FLW 502 43.0 ps,
+spares of an earlier grid)                 setup +3.4 ps, hold +10.0 ps,
+                                           2,271 hold buffers
+global route of that tree                  -109.6 ps before repair, +0.9 ps
+                                           after, 102 hold buffers
+========================================== ======================================
+
+On a copy of run 23's final layout with 29 spare groups placed into its
+fill and their tie nets routed, sign-off's structure, equiv, crossings,
+gatesim, constrained, clocks, sdc and exceptions checks passed with no
+entry for the spares. Revision B built on that copy at six threads took
+7 spares (one group's flop, inverter, two OA21x2, OR2x2 and AND2x2, and a
+fence group's BUFx4f 4.6 um from the enable pins' centroid), added, moved
+and removed 0 cells, and routed its 18 nets to 0 markers at the first
+attempt (31 minutes), on M1 to M6 and V1 to V5. The offset loop read
++77.6 ps at SS, the new paths +440 ps setup or more and +43.1 ps hold or
+more, and scan shift passed on all 9 chains. Sign-off's frozen check,
+``base_layers`` included, its structure check and its routing check passed
+on it.
+
+Run 24, revision A
+------------------
+
+Run 24 was one ``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` in a
+clean clone of commit 91a1dc4, with the locked limits beside it and nothing
+copied in. Revision A's sign-off ended SIGNOFF FAIL on the slack check
+alone:
+
+.. code-block:: text
+
+   FLW-0305 41 spare groups (21 in the fence), 533 cells, 57.4 um2
+   FLW-0408 694 port registers, mean arrival 425.0 ps, 1 early leaves delayed
+   FLW-0502 cts: worst clock slew 43.0 ps at clk_input12619/A; 2273 hold buffers
+   FLW-0501 routed: setup WNS -102.9 ps, TNS -829.2 ps at the slow corner; hold WNS 1.4 ps
+   FLW-0610 5 nets with a wire cut on a pin of their own are routed again
+   FLW-0602 0 router markers after the ECO's routing
+   FLW-0501 eco_routed: setup WNS -27.0 ps, TNS -84.4 ps; hold WNS -0.3 ps, TNS -0.3 ps
+   FLW-0701 setup: 10 cells from LVT to SLVT
+   FLW-0702 hold: 0 cells from SLVT to LVT
+   FLW-0501 final: setup WNS 3.8 ps, TNS 0.0 ps; hold WNS -0.3 ps, TNS -0.3 ps
+   FAIL  slack  37 of 39 items passed
+     hold/func/FF  -0.000251 ns, reg_splitter.clear_entry[5]$_SDFFE_PN0P_/QN to
+                   reg_splitter.bank[1].memory.macro/addr_in[5]; 1 of 13134 endpoints miss
+   SIGNOFF FAIL cp_parser (not signed off): 27 passed; failed: slack
+
+The missing path runs from a register through an INVx1, a NAND2x1 and an
+OAI21x1, all LVT, into a memory address with 50 ps of library hold. The ECO
+stage's hold repair met it on its own extraction, and the ECO routing then
+took 0.25 ps away. The last round turns only SLVT cells into LVT for hold,
+and this path has none. Commit 4a83d8f adds a step that puts an RVT
+inverter or buffer in place of an LVT one on such a path while its setup
+margin holds. Run on a copy of run 24's ECO layout, it changed one cell and
+the final stage read +3.8 ps of setup and +2.4 ps of hold. That commit has
+not been through a whole run here; run 25 is that run.
+
+The project scripts passed on run 24's layout: scan shift on all 9 chains,
+the clock-slew script with 0 of 7,283 tree pins over 60 ps at SS, TT and FF
+in both modes (worst 51.9 ps at SS at ``clk``'s input buffer, 41.8 ps at TT
+and 40.7 ps at FF), the layout check with the spare groups (41 groups, 533
+cells, 57.4 um2, 0.90% of the final cell area, every cell within 31.3 um of
+a group's point and every fenced cell within 13.2 um of a fence group's
+point) and the four-state simulation. With ``FLOORPLAN_CHECK_FAULT=spare``
+the check failed on run 24's placed layout (``spare05 has no tie cell``).
+
+What the spares and the other changes cost, against run 23 (sign-off
+figures unless a stage is named):
+
+=================================== ================ ================
+figure                              run 23           run 24
+=================================== ================ ================
+cells                               46,230           46,971
+spare cells, area                   none             533, 57.4 um2
+cell area                           6,282 um2        6,357 um2
+utilization                         58.1%            58.3%
+setup at SS                         +4.8 ps          +3.8 ps
+hold at FF                          +6.8 ps          -0.25 ps
+hold buffers (tree, global route,   2,207, 21, 22    2,273, 111, 37
+ECO)
+routed setup before the ECO stage   -13.3 ps         -102.9 ps
+wire length                         591,903 um       595,477 um
+vias                                569,603          580,940
+clock slew, worst at SS, TT, FF     51.9, 45.4,      51.9, 41.8,
+                                    42.6 ps          40.7 ps
+port-register skew at SS            53.2 ps          47.3 ps
+mean insertion at SS                371.4 ps         374.0 ps
+SLVT cells                          1,120 (2.4%)     1,014 (2.2%)
+power at TT                         81.8 mW          81.9 mW
+IR drop, VDD and VSS                2.11%, 1.99%     2.11%, 1.99%
+=================================== ================ ================
+
+The port-register count moved the skew: run 23's earliest port register,
+``queue[0].prefetch.release_register[3]`` (the last flop of chain 5), is
+now among the 694 registers that the tree stage balances, and the worst
+port register is a late one, ``fetcher.tracker[1].drop_count[5]``, 47.3 ps
+after the mean. Stitching the chains by leaf before that step also raised
+the tree stage's hold buffers from 2,207 to 2,273. The routed setup before
+the ECO stage read -102.9 ps where run 23 read -13.3 ps; the stage's slew
+repair (90 buffers on 76 nets) and setup repair took it to -27.0 ps
+extracted and the last round to +3.8 ps. Which paths made the difference
+was not looked into.
+
+Worst paths of revision A in run 24, from the sign-off's slack check:
+
+====== ====== ======= ====================================================================
+mode   corner check   slack and path
+====== ====== ======= ====================================================================
+func   SS     setup   +3.8 ps, ``header_loop.loaded`` to ``header_loop.slot[0].slot_gate.gate/ENA``
+func   SS     hold    +28.6 ps, ``header_loop.data_select[6]`` to ``header_loop.offset_select[4]/SI``
+func   TT     setup   +224.7 ps, ``rb_credit[0]`` to ``reg_splitter.credit_returned[0]``
+func   TT     hold    +16.6 ps, ``header_loop.data_select[6]`` to ``header_loop.offset_select[4]/SI``
+func   FF     setup   +260.3 ps, ``rb_credit[0]`` to ``reg_splitter.credit_returned[0]``
+func   FF     hold    -0.25 ps, ``reg_splitter.clear_entry[5]`` to ``reg_splitter.bank[1]`` ``addr_in[5]``
+shift  SS     setup   +931.9 ps, ``ahb_slave.xwdata[15]`` to ``regs.write_data[15]``
+shift  SS     hold    +28.6 ps, as in func
+shift  TT     setup   +1,009.2 ps, as at SS
+shift  TT     hold    +16.6 ps, as in func
+shift  FF     setup   +1,052.5 ps, as at SS
+shift  FF     hold    -0.25 ps, as in func
+====== ====== ======= ====================================================================
+
+The pre-routing of cut pin wires (commit 0a07fc6) had its first full run
+here: it routed 5 nets again before the ECO router started, and the router
+reached 0 markers at its first attempt. The tree stage's slew report read
+43.0 ps at ``clk``'s input buffer, the figure that the clock-slew script
+gives on placement estimates.
