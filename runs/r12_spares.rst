@@ -211,3 +211,77 @@ here: it routed 5 nets again before the ECO router started, and the router
 reached 0 markers at its first attempt. The tree stage's slew report read
 43.0 ps at ``clk``'s input buffer, the figure that the clock-slew script
 gives on placement estimates.
+
+Run 24, revision B
+------------------
+
+Revision B was built by the same ``make signoff`` from revision A's final
+layout of run 24, the hold miss included, since the ECO leaves revision A's
+cells and their timing as they are.
+
+.. code-block:: text
+
+   FLW-0714 scan chain regs.base_low\[87\]$_SDFFE_PN0P_ -> new flop -> regs.base_low\[88\]$_SDFFE_PN0P_
+   FLW-0731 FILL_EN register on spare30_flop, 15.6 um from its anchor
+   FLW-0731 FILL_EN inverter on spare29_inv1, 15.0 um from its anchor
+   FLW-0731 FILL_EN hold term on spare29_oa1, 16.7 um from its anchor
+   FLW-0731 FILL_EN next state on spare30_oa0, 17.4 um from its anchor
+   FLW-0731 FILL_EN read term on spare29_or, 13.1 um from its anchor
+   FLW-0731 bit 8 read merge on spare30_and, 13.5 um from its anchor
+   FLW-0731 enable buffer on spare17_buf, 8.0 um from its anchor
+   FLW-0721 revision B: 0 cells added, 0 removed, 0 resized, 0 moved, 7 spares used
+   FLW-0720 0 router markers after routing the revision B nets (1 routing attempts)
+   FLW-0741 19 nets routed again, on layers (shapes): M1 (154) M2 (735) M3 (776) M4 (294)
+            M5 (69) M6 (21) M7 (10) V1 (154) V2 (352) V3 (156) V4 (39) V5 (7) V6 (7)
+   FLW-0743 header loop offset, setup at the slow corner: slack 61.4 ps
+   ECO count: cells added 0, removed 0, resized 0, moved 0; cells rewired 25;
+              nets rerouted 28, clock nets among them 1: clknet_leaf_0_regs.control_clock
+
+The change took two neighbouring groups near the control registers, since
+each function takes the nearest free spare of its cell, and a fence group's
+buffer for the enable. The rewired cells are the 7 spares, the 8 cells of
+the enable pins, the 8 tie cells that they left, the read-back load
+``regs._764_`` and the chain neighbour ``regs.base_low[88]``. The ECO count
+finds 28 nets with new, changed or removed wires: the 19 routed again, the 8
+tie nets removed, and one more that the router redrew. The only clock net
+among them is the leaf that the new register joins. The router ran 18
+minutes at 12 threads.
+
+===================================== =============== =========================
+figure                                run 23 (1.1)    run 24
+===================================== =============== =========================
+cells added                           7               0
+cells moved                           0               0
+cells removed                         8 (tie cells)   0
+cells rewired                         not counted     25, 7 of them spares
+nets routed again                     16              19 (28 wires changed)
+layers touched                        all             M1 to M7, V1 to V6
+header loop, offset loop at SS        +77.8 ps        +61.4 ps
+FILL_EN next state, setup and hold    +634.7, +52.1   +586.8, +43.6 ps
+FILL_EN fan-out, setup and hold       +561.1, +120.4  +558.1, +31.4 ps
+bit 8 read-back, setup and hold       +501.7, +93.9   +483.0, +102.8 ps
+===================================== =============== =========================
+
+The offset loop's slack belongs to revision A's layout, which the change
+leaves as it is; run 24's revision A read less there than run 23's.
+Scan shift passed on all 9 chains of revision B, with the new register in
+chain order between its neighbours, and the clock-slew script read 0 of
+7,284 tree pins over 60 ps at SS, TT and FF in both modes (worst 51.9 ps).
+
+Revision B's sign-off ended SIGNOFF FAIL on the same hold miss, which it
+takes over from revision A's cells, and passed the other 27 checks:
+
+.. code-block:: text
+
+   frozen  base_layers 0 changes; clock_tree 0 changes; pins, pin_order, outline 0 changes
+   frozen  layer/V7, layer/M8, layer/V8, layer/M9 0 changes
+   equiv   451 of 451 outputs, 5640 of 5640 registers' next states proved equal
+   goals   eco_cells_added_moved 0 (at most 400); bench_header_rate_fill 1; bench_header_rate_all_ones 1
+   FAIL  slack  hold/func/FF -0.000253 ns, reg_splitter.clear_entry[5]$_SDFFE_PN0P_/QN to
+                reg_splitter.bank[1].memory.macro/addr_in[5]
+   SIGNOFF FAIL cp_parser_eco (not signed off): 27 passed; failed: slack
+
+Equivalence matched the RTL's ``regs.fill_enable`` to ``spare30_flop`` by
+itself. Power read 82.2 mW and the IR drop 2.11% and 1.99%. Views and pin
+orders were not written from run 24's layouts, since neither revision
+signed off.

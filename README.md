@@ -95,9 +95,23 @@ runs/r11_designed_tree.rst):
 | scan shift | every chain | 9 chains pass | run 24, make scan-shift |
 | four-state simulation | no control output unknown after reset | passes (600 cycles) | run 24, make four-state |
 
-Revision B of run 24 was still being built when this was written; its
-figures go into runs/r12_spares.rst. Revision B of release 1.1 (all-layer,
-run 23) is in runs/r11_designed_tree.rst.
+Revision B, run 24, commit 91a1dc4, its own configuration (signoff/cp_parser_eco.toml),
+a metal-only change on revision A's spares (release 1.1's all-layer revision
+B is in runs/r11_designed_tree.rst):
+
+| target | required | measured | source |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on slack alone (revision A's hold miss, -0.25 ps at FF); 27 checks passed | run 24 |
+| cells | at most 400 added or moved | 0 added, 0 moved, 0 removed, 0 resized; 25 rewired (7 spares, 8 enable-pin cells, 8 tie cells, the read-back load and a chain neighbour) | run 24, ECO count and sign-off goals |
+| nets | no bound | 19 routed again, 28 with changed wires (8 tie nets removed); the one clock net among them is the leaf that the new register joins | run 24, ECO count |
+| layers | metal only | M1 to M7 and V1 to V6 touched; M8, M9, V7 and V8 unchanged | run 24, flow log and sign-off frozen |
+| frozen | base layers (cells, places, fill), clock tree, pins, pin order, outline | 0 changes each | run 24, sign-off |
+| header loop | one cycle at 850 MHz | offset loop +61.4 ps at SS; new paths +483.0 ps setup or more and +31.4 ps hold or more | run 24, flow extraction |
+| equivalence | the resynthesized revision B RTL | 451 of 451 outputs, 5,640 of 5,640 registers proved equal | run 24, sign-off |
+| header rate | at least 1.0 per cycle, with ``FILL_EN`` set and over all-ones headers | 1.00 and 1.00 | bench, run 24 |
+| routing | no router marker | 0 markers at the first attempt, 18 minutes at 12 threads | run 24 |
+| scan shift, clock slew | every chain; 60 ps on the tree | 9 chains pass; 0 of 7,284 tree pins over, worst 51.9 ps | run 24, make scan-shift and clock-slew |
+| power, IR drop | no bound; 3% per rail | 82.2 mW; 2.11% and 1.99% | run 24 |
 
 Open items stand in signoff/pending, which is empty: the hold miss of run
 24 is the last run's failure, which run 25 is to show mended, and is
