@@ -285,3 +285,40 @@ Equivalence matched the RTL's ``regs.fill_enable`` to ``spare30_flop`` by
 itself. Power read 82.2 mW and the IR drop 2.11% and 1.99%. Views and pin
 orders were not written from run 24's layouts, since neither revision
 signed off.
+
+Run 25, revision A
+------------------
+
+Run 25 is one ``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` in a
+clean clone of commit 4a83d8f, which adds the last round's RVT step, with
+the locked limits beside it and nothing copied in. Every stage up to the
+ECO stage repeated run 24's figures at the same thread count. The last
+round then changed one cell, and revision A signed off:
+
+.. code-block:: text
+
+   FLW-0501 eco_routed: setup WNS -27.0 ps, TNS -84.4 ps; hold WNS -0.3 ps, TNS -0.3 ps
+   FLW-0701 setup: 10 cells from LVT to SLVT
+   FLW-0702 hold: 0 cells from SLVT to LVT
+   FLW-0703 hold: 1 cells from LVT to RVT
+   FLW-0501 final: setup WNS 3.8 ps, TNS 0.0 ps; hold WNS 2.4 ps, TNS 0.0 ps
+   PASS  slack  39 of 39 items passed
+     hold/func/FF  +0.002434 ns, reg_splitter.clear_entry[5]$_SDFFE_PN0P_/QN to
+                   reg_splitter.bank[1].memory.macro/addr_in[5]
+   SIGNOFF PASS cp_parser: 28 passed
+
+Its other figures are run 24's: setup +3.8 ps at SS, port-register skew
+47.3 ps, register clock-pin slew 41.8 ps at TT, 46,971 cells with 533
+spares, 6,357 um2 of cells (58.3%), 81.9 mW and 2.11% and 1.99% of IR
+drop. The worst paths per mode and corner are those of run 24's table,
+but hold at FF, which is now +2.4 ps on the same path in both modes. The
+hold margin at FF is thin.
+
+``make views`` on run 25's final layout of revision A wrote the GDS, LEF,
+netlist, SPEF, SDC by mode and Liberty at SS, TT and FF, and every
+read-back check passed. The views are not committed.
+
+Not done in this record: run 25's project scripts and revision B were
+still running when it was written, ``make release`` has not been run on
+run 25, and the pin orders were not written from its layout. Release 1.2 is
+therefore not made.

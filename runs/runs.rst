@@ -284,3 +284,14 @@ DRC counts stay empty until routing is reached.
      - router 0; signoff drc passes
      - 6,357 of cells in sign-off (58.3%), 57.4 of them spares
      - r12_spares.rst
+   * - 25
+     - 4a83d8f
+     - 3
+     - as run 24, with the ECO stage's last round putting one RVT inverter or buffer on a hold path: revision A SIGNOFF PASS (28 passed); project scripts and revision B still running when recorded
+     - +3.8 final (-102.9 routed, -89.3 at global route before repair)
+     - 0
+     - +2.4
+     - 0
+     - router 0; signoff drc passes
+     - 6,357 of cells in sign-off (58.3%), 57.4 of them spares
+     - r12_spares.rst

@@ -14,18 +14,24 @@ It is implemented flat in ASAP7 at 850 MHz.
 
 Release 1.2 puts groups of spare cells into revision A and builds revision
 B as a metal-only change on them (specification, Spare cells and Revision
-B layout). It is not made yet. Run 24 (runs/r12_spares.rst), one clean
-``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` of commit 91a1dc4
-with nothing copied in, ended SIGNOFF FAIL for revision A on one check,
-slack: hold at FF missed by 0.25 ps at one endpoint, a memory address of
-``reg_splitter.bank[1]`` behind LVT cells only, which the ECO stage's last
-round could not change. The other 27 checks passed, and so did the scan
-shift, clock-slew (0 of 7,283 tree pins over 60 ps at SS, TT and FF, worst
-51.9 ps), layout (spare groups included) and four-state scripts. Commit
-4a83d8f lets the last round put an RVT inverter or buffer in place of an
-LVT one on such a path; on run 24's ECO layout that read +2.4 ps of hold
-and +3.8 ps of setup at the final stage. Run 25, a clean run of 4a83d8f,
-was started for release 1.2; its outcome is recorded when it ends.
+B layout). It is not made yet.
+
+Run 25 (runs/r12_spares.rst), one clean ``make signoff FLOW_THREADS=12
+SIGNOFF_FLAGS=--record`` of commit 4a83d8f with nothing copied in, signed off
+revision A: SIGNOFF PASS for ``cp_parser``, 28 checks passed, setup +3.8 ps
+at SS and hold +2.4 ps at FF. Its project scripts and its revision B were
+still running when this was written, and ``make release`` has not been run
+on it.
+
+Run 24, the same flow at commit 91a1dc4 without the last round's RVT step,
+ended SIGNOFF FAIL for revision A on hold alone (-0.25 ps at FF at one
+memory address behind LVT cells only), with every other check and every
+project script passing. Its revision B, the metal-only change, added, moved
+and removed no cell, held the base layers, clock tree, pins, pin order,
+outline and the layers V7 to M9, proved equivalent to the revision B RTL,
+kept the header loop at one cycle (+61.4 ps) and failed sign-off only on
+revision A's hold miss. The tables below give run 24's figures, which run 25
+repeats but for the hold at FF.
 
 Release 1.1 is commit 9e916b7 (run 23, runs/r11_designed_tree.rst) and stays
 the signed-off release: SIGNOFF PASS for both revisions, every project
@@ -72,7 +78,7 @@ runs/r11_designed_tree.rst):
 |---|---|---|---|
 | core clock, slow corner, placed | WNS no worse than -59 ps at 1176 ps | +9.3 ps (hold -3.3 ps at FF) | run 24 |
 | core clock, slow corner, global route | no bound | -89.3 ps, TNS -1.82 ns before repair; hold met with 111 hold buffers after the tree's 2,273 | run 24 |
-| core clock, final | setup and hold met at SS, TT and FF | setup +3.8 ps at SS (+224.7 ps at TT, +260.3 ps at FF); hold **-0.25 ps at FF** (1 endpoint, both modes), +16.6 ps at TT, +28.6 ps at SS | run 24, sign-off |
+| core clock, final | setup and hold met at SS, TT and FF | setup +3.8 ps at SS (+224.7 ps at TT, +260.3 ps at FF); hold +2.4 ps at FF in run 25 (run 24: **-0.25 ps**, 1 endpoint, both modes), +16.6 ps at TT, +28.6 ps at SS | runs 24 and 25, sign-off |
 | header rate | at least 1.0 per cycle | 1.00 | bench, test=workload, run 24 |
 | payload rate | at least 4.0 dwords per cycle | 4.01 | bench, test=workload, run 24 |
 | register-write rate | at least 2.0 per cycle | 2.00 | bench, test=workload, run 24 |
@@ -113,14 +119,15 @@ B is in runs/r11_designed_tree.rst):
 | scan shift, clock slew | every chain; 60 ps on the tree | 9 chains pass; 0 of 7,284 tree pins over, worst 51.9 ps | run 24, make scan-shift and clock-slew |
 | power, IR drop | no bound; 3% per rail | 82.2 mW; 2.11% and 1.99% | run 24 |
 
-Open items stand in signoff/pending, which is empty: the hold miss of run
-24 is the last run's failure, which run 25 is to show mended, and is
-listed here and in the run record rather than as a pending row. The design
+Open items stand in signoff/pending, which is empty. What is still open
+for release 1.2 is listed above: run 25's project scripts and revision B,
+``make release`` on its build, and the pin orders from its layouts. The design
 is flat, so flat timing across a hierarchy does not apply. Hand-off views
 come from ``make views`` and pin orders from ``make pin-order``
 (doc/pin_order_rb.csv and doc/pin_order_me.csv, generated from run 19's
 final layout; runs 21, 22 and 23 write the same files, for both
-revisions). They have not been written from run 24's layout.
+revisions). They have not been written from runs 24 and 25. The views of
+run 25's revision A were written and read back.
 
 The flow's stages are synthesis, floorplan, power grid, placement (spare
 groups last), clock tree, global routing, detailed routing, an ECO stage,
