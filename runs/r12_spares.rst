@@ -318,7 +318,11 @@ hold margin at FF is thin.
 netlist, SPEF, SDC by mode and Liberty at SS, TT and FF, and every
 read-back check passed. The views are not committed.
 
-Not done in this record: run 25's project scripts and revision B were
-still running when it was written, ``make release`` has not been run on
-run 25, and the pin orders were not written from its layout. Release 1.2 is
-therefore not made.
+Run 25's project scripts passed on revision A: scan shift on all 9 chains,
+the clock-slew script with 0 of 7,283 tree pins over 60 ps in both modes
+(worst 51.9 ps at SS), the layout check with its spare groups, and the
+four-state simulation.
+
+Not done in this record: run 25's revision B was still being built when it
+was written, ``make release`` has not completed on run 25, and the pin
+orders were not written from its layout. Release 1.2 is therefore not made.

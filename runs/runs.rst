@@ -287,7 +287,7 @@ DRC counts stay empty until routing is reached.
    * - 25
      - 4a83d8f
      - 3
-     - as run 24, with the ECO stage's last round putting one RVT inverter or buffer on a hold path: revision A SIGNOFF PASS (28 passed); project scripts and revision B still running when recorded
+     - as run 24, with the ECO stage's last round putting one RVT inverter or buffer on a hold path: revision A SIGNOFF PASS (28 passed) and every project script passing; revision B still being built when recorded
      - +3.8 final (-102.9 routed, -89.3 at global route before repair)
      - 0
      - +2.4

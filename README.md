@@ -19,9 +19,10 @@ B layout). It is not made yet.
 Run 25 (runs/r12_spares.rst), one clean ``make signoff FLOW_THREADS=12
 SIGNOFF_FLAGS=--record`` of commit 4a83d8f with nothing copied in, signed off
 revision A: SIGNOFF PASS for ``cp_parser``, 28 checks passed, setup +3.8 ps
-at SS and hold +2.4 ps at FF. Its project scripts and its revision B were
-still running when this was written, and ``make release`` has not been run
-on it.
+at SS and hold +2.4 ps at FF, and its project scripts passed (scan shift,
+clock slew with 0 of 7,283 tree pins over 60 ps, layout check, four-state).
+Its revision B was still being built when this was written, and ``make
+release`` has not completed on it.
 
 Run 24, the same flow at commit 91a1dc4 without the last round's RVT step,
 ended SIGNOFF FAIL for revision A on hold alone (-0.25 ps at FF at one
@@ -120,8 +121,8 @@ B is in runs/r11_designed_tree.rst):
 | power, IR drop | no bound; 3% per rail | 82.2 mW; 2.11% and 1.99% | run 24 |
 
 Open items stand in signoff/pending, which is empty. What is still open
-for release 1.2 is listed above: run 25's project scripts and revision B,
-``make release`` on its build, and the pin orders from its layouts. The design
+for release 1.2 is listed above: a revision B of the release commit signed
+off, ``make release`` on that build, and the pin orders from its layouts. The design
 is flat, so flat timing across a hierarchy does not apply. Hand-off views
 come from ``make views`` and pin orders from ``make pin-order``
 (doc/pin_order_rb.csv and doc/pin_order_me.csv, generated from run 19's
