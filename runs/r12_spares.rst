@@ -323,6 +323,10 @@ the clock-slew script with 0 of 7,283 tree pins over 60 ps in both modes
 (worst 51.9 ps at SS), the layout check with its spare groups, and the
 four-state simulation.
 
+``make release-a`` on run 25's build, from the same clone, ended SIGNOFF
+PASS for ``cp_parser`` with 29 checks passed, the record check comparing
+run 25's figures.
+
 Not done in this record: run 25's revision B was still being built when it
-was written, ``make release`` has not completed on run 25, and the pin
-orders were not written from its layout. Release 1.2 is therefore not made.
+was written, so ``make release-b`` was not run, and the pin orders were not
+written from its layout. Release 1.2 is therefore not made.

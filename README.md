@@ -21,8 +21,9 @@ SIGNOFF_FLAGS=--record`` of commit 4a83d8f with nothing copied in, signed off
 revision A: SIGNOFF PASS for ``cp_parser``, 28 checks passed, setup +3.8 ps
 at SS and hold +2.4 ps at FF, and its project scripts passed (scan shift,
 clock slew with 0 of 7,283 tree pins over 60 ps, layout check, four-state).
-Its revision B was still being built when this was written, and ``make
-release`` has not completed on it.
+``make release-a`` on its build gave SIGNOFF PASS (29 passed). Its revision B
+was still being built when this was written, so ``make release-b`` was not
+run.
 
 Run 24, the same flow at commit 91a1dc4 without the last round's RVT step,
 ended SIGNOFF FAIL for revision A on hold alone (-0.25 ps at FF at one
