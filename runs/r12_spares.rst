@@ -1,5 +1,5 @@
-Run 24: spare cells and a metal-only revision B, release 1.2
-=============================================================
+Runs 24 to 26: spare cells and a metal-only revision B, release 1.2
+====================================================================
 
 Release 1.1 (run 23) had no spare cells, and its revision B added seven
 cells and removed eight tie cells, an all-layer change. Run 24 builds
@@ -330,3 +330,153 @@ run 25's figures.
 Not done in this record: run 25's revision B was still being built when it
 was written, so ``make release-b`` was not run, and the pin orders were not
 written from its layout. Release 1.2 is therefore not made.
+
+Run 26: release 1.2
+-------------------
+
+Run 26 is one ``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` in a
+clean clone of commit abb1245, with the locked limits beside it and nothing
+copied in. Its source, flow and configuration are those of commit 4a83d8f;
+the commits between add run records and documents only. It ran from 17:09
+to 19:58 (2 h 49 min), and ``make`` exited 0:
+
+.. code-block:: text
+
+   FLW-0305 41 spare groups (21 in the fence), 533 cells, 57.4 um2
+   FLW-0502 cts: worst clock slew 43.0 ps at clk_input12619/A; 2273 hold buffers
+   FLW-0501 global_route: setup WNS -89.3 ps, TNS -1815.7 ps; hold WNS 5.8 ps
+   FLW-0501 routed: setup WNS -102.9 ps, TNS -829.2 ps; hold WNS 1.4 ps
+   FLW-0601 298 nets rerouted after repair
+   FLW-0610 5 nets with a wire cut on a pin of their own are routed again
+   FLW-0501 eco_routed: setup WNS -27.0 ps, TNS -84.4 ps; hold WNS -0.3 ps, TNS -0.3 ps
+   FLW-0701 setup: 10 cells from LVT to SLVT
+   FLW-0703 hold: 1 cells from LVT to RVT
+   FLW-0501 final: setup WNS 3.8 ps, TNS 0.0 ps; hold WNS 2.4 ps, TNS 0.0 ps
+   SIGNOFF PASS cp_parser: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SCAN-SHIFT PASS, CLOCK-SLEW PASS (0 of 7283 pins over), floorplan check: 0 failures,
+   FOUR-STATE PASS
+   FLW-0721 revision B: 0 cells added, 0 removed, 0 resized, 0 moved, 7 spares used
+   FLW-0720 0 router markers after routing the revision B nets (1 routing attempts)
+   FLW-0741 19 nets routed again, on layers (shapes): M1 (154) M2 (735) M3 (776) M4 (294)
+            M5 (69) M6 (21) M7 (10) V1 (154) V2 (352) V3 (156) V4 (39) V5 (7) V6 (7)
+   FLW-0743 header loop offset, setup at the slow corner: slack 61.4 ps
+   ECO-COUNT PASS: cells added 0, removed 0, resized 0, moved 0; cells rewired 25;
+                   nets rerouted 28, clock nets among them 1: clknet_leaf_0_regs.control_clock
+   SCAN-SHIFT PASS, CLOCK-SLEW PASS (0 of 7284 pins over)
+   SIGNOFF PASS cp_parser_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every figure of revision A up to the last round repeats runs 24 and 25 at
+the same thread count, and the last round repeats run 25. Revision B took
+the same 7 spares as in run 24 (spare30_flop, spare29_inv1, spare29_oa1,
+spare30_oa0, spare29_or, spare30_and and spare17_buf) and rewired the same
+25 cells. Revision B's sign-off passed its frozen check on every entry
+(``base_layers``, ``clock_tree`` with the one new sink that
+``spare*_flop`` allows, ``pins``, ``pin_order``, ``outline``, and the
+layers V7, M8, V8 and M9 with 0 changes each), equivalence (451 of 451
+outputs, 5,640 of 5,640 registers) and the goals (0 cells added or moved,
+header rate 1.00 with ``FILL_EN`` set and over all-ones headers). The
+``--record`` figures of both revisions are in runs/signoff.csv.
+
+.. image:: r12_final.png
+   :alt: final layout of revision A in run 26, spare groups ringed in white
+
+The picture is run 26's final layout of revision A (flow/picture.tcl,
+halved), with each spare group ringed in white at its tie cell: 20 groups
+on the 35 um grid and 21 in the header loop's fence in the middle. Revision
+B's layout differs from it only in the wires of 19 nets below M8.
+
+What the spares and the other changes cost, against run 23 (release 1.1),
+from sign-off unless a stage is named:
+
+==================================== ================= =================
+figure                               run 23 (1.1)      run 26 (1.2)
+==================================== ================= =================
+cells                                46,230            46,971
+spare cells, area                    none              533, 57.4 um2 (0.90%)
+cell area                            6,282 um2         6,357 um2
+utilization                          58.1%             58.3%
+setup at SS                          +4.8 ps           +3.8 ps
+hold at FF                           +6.8 ps           +2.4 ps
+hold buffers (tree, global route,    2,207, 21, 22     2,273, 111, 37
+ECO)
+routed setup before the ECO stage    -13.3 ps          -102.9 ps
+wire length                          591,903 um        595,477 um
+vias                                 569,603           580,940
+clock slew, worst at SS, TT, FF      51.9, 45.4,       51.9, 41.8,
+                                     42.6 ps           40.7 ps
+port-register skew at SS             53.2 ps           47.3 ps
+mean insertion at SS                 371.4 ps          374.0 ps
+SLVT cells                           1,120 (2.4%)      1,014 (2.2%)
+power at TT, A and B                 81.8, 82.2 mW     81.9, 82.2 mW
+IR drop, VDD and VSS                 2.11%, 1.99%      2.11%, 1.99%
+revision B: cells added, moved       7, 0              0, 0
+revision B: cells removed, rewired   8, not counted    0, 25 (7 spares)
+revision B: nets routed again        16                19 (28 wires changed)
+revision B: layers touched           all               M1 to M7, V1 to V6
+header loop, offset loop at SS       +77.8 ps          +61.4 ps
+==================================== ================= =================
+
+Worst paths per mode and corner, from each revision's slack check. Both
+revisions read the same paths; revision B's slacks differ from revision
+A's by at most 0.4 ps:
+
+====== ====== ======= ========= ========= ======================================================================
+mode   corner check   A         B         path
+====== ====== ======= ========= ========= ======================================================================
+func   SS     setup   +3.8 ps   +3.9 ps   ``header_loop.loaded`` to ``header_loop.slot[0].slot_gate.gate/ENA``
+func   SS     hold    +28.6 ps  +28.6 ps  ``header_loop.data_select[6]`` to ``header_loop.offset_select[4]/SI``
+func   TT     setup   +224.7 ps +224.5 ps ``rb_credit[0]`` to ``reg_splitter.credit_returned[0]``
+func   TT     hold    +16.6 ps  +16.6 ps  ``header_loop.data_select[6]`` to ``header_loop.offset_select[4]/SI``
+func   FF     setup   +260.3 ps +259.9 ps ``rb_credit[0]`` to ``reg_splitter.credit_returned[0]``
+func   FF     hold    +2.4 ps   +2.4 ps   ``reg_splitter.clear_entry[5]`` to ``reg_splitter.bank[1]`` ``addr_in[5]``
+shift  SS     setup   +931.9 ps +931.9 ps ``ahb_slave.xwdata[15]`` to ``regs.write_data[15]``
+shift  SS     hold    +28.6 ps  +28.6 ps  as in func
+shift  TT     setup   +1,009.2  +1,009.2  as at SS
+shift  TT     hold    +16.6 ps  +16.6 ps  as in func
+shift  FF     setup   +1,052.5  +1,052.5  as at SS
+shift  FF     hold    +2.4 ps   +2.4 ps   as in func
+====== ====== ======= ========= ========= ======================================================================
+
+The routed miss before the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 26's routed layout, read with its own extraction at SS, has 28
+endpoints below zero in two families. ``predicate.state[0]`` to
+``fetcher.last_issue[0..5]`` reads -54.8 to -102.9 ps (and
+``fetcher.tracker[2]``'s gate enable -31.3 ps), and ``header_loop.loaded``
+to the header loop's offset and data selects -5.3 to -41.6 ps. On both
+worst paths the launch clock arrives at about 387 ps and the capture clock
+at 338 to 343 ps, 44 to 49 ps of skew against the path, of which the
+common-path pessimism removal gives back 19 and 33 ps. The data crosses
+nets of 20 loads: on the first path a routed wire reads 137 ps of slew at
+the next pin and 44 ps of wire delay, on the second a BUFx4f on 28.7 fF
+gives 100 ps of slew and the next buffer 94 ps of delay. The global route had read
++5.2 ps on the same layout after its repair. How run 23's routed layout
+differed on these paths was not studied, since its database is not kept.
+The ECO stage repairs both families (-27.0 ps after it, +3.8 ps after the
+last round).
+
+Views and pin orders
+~~~~~~~~~~~~~~~~~~~~
+
+``make views`` on run 26's final layout of revision A, and with
+``FLOW_OUT=build/revision_b/flow`` on revision B's, wrote the GDS, LEF,
+netlist, SPEF per corner, SDC per mode and Liberty at SS, TT and FF (one
+corner a session, from the SDC without its driving cell), and every
+read-back check passed for both. The views are not committed.
+
+``make pin-order`` on both revisions wrote doc/pin_order_rb.csv (100
+``rb_`` pins on the east edge) and doc/pin_order_me.csv (267 ``me_`` pins
+on the south edge); both files are equal to the committed ones, which run
+19 first wrote, so the pin orders did not move.
+
+``make release`` on run 26's build, from the same clone, ended SIGNOFF PASS
+for ``cp_parser`` (29 passed) and ``cp_parser_eco`` (29 passed),
+the record check comparing run 26's figures.
+
+Noticed and not changed in this release: the setup margin at SS (+3.8 ps)
+and the hold margin at FF (+2.4 ps) are thin; the hold buffers rose against
+run 23 (2,273, 111 and 37), partly from stitching the chains by leaf before
+the port-register step; the frozen exception ``spare*_flop`` matches every
+spare flop (SP-4); and a change that takes a gate from a second group
+(SP-3) has no test.

@@ -295,3 +295,14 @@ DRC counts stay empty until routing is reached.
      - router 0; signoff drc passes
      - 6,357 of cells in sign-off (58.3%), 57.4 of them spares
      - r12_spares.rst
+   * - 26
+     - abb1245
+     - 3
+     - as run 25, one clean run of one commit to the end: revision A SIGNOFF PASS (28 passed), revision B as a metal-only change on 7 spares SIGNOFF PASS (28 passed; 0 cells added or moved, M1 to M7 and V1 to V6 touched, V7 to M9 held), every project script passing on both, make release SIGNOFF PASS on both: release 1.2
+     - +3.8 final (-102.9 routed, -89.3 at global route before repair)
+     - 0
+     - +2.4
+     - 0
+     - router 0; signoff drc passes
+     - 6,357 of cells in sign-off (58.3%), 57.4 of them spares
+     - r12_spares.rst
