@@ -130,8 +130,8 @@ M8     horizontal  7 each   x = 2.052 to 210.708 um, ``VSS`` at y = 3.345 um,
 The chip grid connects to the M9 straps. The static IR drop is required to
 stay within 3% of the supply on each rail. The last measured figures are
 2.11% on VDD (14.7 mV) and 1.99% on VSS (13.9 mV) with the supply fed at the
-M9 pins (run 23 of the run records, release 1.1; runs 19, 21 and 22 read the
-same percentages), so the block takes 2.11% of the supply between its M9
+M9 pins (run 26 of the run records, release 1.2, both revisions; runs 19 and
+21 to 25 read the same percentages), so the block takes 2.11% of the supply between its M9
 pins and its cells, and the chip grid's own drop to those pins comes on
 top. A chip grid that reaches
 only some of the M9 straps raises the block's share.
@@ -143,9 +143,11 @@ The views of a revision are written into ``views/`` of that revision's flow
 folder by ``make views FLOW_OUT=<flow folder>``, which takes the final layout
 as it stands and reads every view back before it finishes. The corner in a
 file name is ``ss``, ``tt`` or ``ff``, and the mode is ``func`` or ``shift``.
-The views of release 1.1 are those written from run 23's final layouts of
-both revisions (run records, run 23), whose read-back checks passed; they
-are built from the checkout and not kept in it.
+The views of release 1.2 are those written from run 26's final layouts of
+both revisions (run records, run 26), whose read-back checks passed; they
+are built from the checkout and not kept in it. Revision B differs from
+revision A in metal and vias below M8 only, so both have the same cells in
+the same places, the same pins and the same LEF abstract.
 
 ============================ ==================================================
 file                         contents
@@ -195,8 +197,8 @@ estimates:
 * the memory timing in every corner's Liberty model, that is every arc whose
   path starts or ends at a memory pin. The block's sign-off covers the
   memories with a 10% derate, which the models do not carry.
-* the memory power, 71.2 mW of the 81.8 mW total of revision A in run 23,
-  release 1.1 (revision B: 82.2 mW), and with it the static IR drop.
+* the memory power, 71.2 mW of the 81.9 mW total of revision A in run 26,
+  release 1.2 (revision B: 82.2 mW), and with it the static IR drop.
 
 Revisions
 ---------
@@ -222,5 +224,7 @@ is idle and reading it back.
 
 In revision B the change sits in the length computed as a line enters the
 parser's window, inside the header loop's fence, so the loop keeps its single
-cycle. Revision B's views come from its own flow folder, with the same target
+cycle. From release 1.2 revision B is a metal-only change on revision A's
+spare cells: it touches M1 to M7 and V1 to V6 and leaves the base layers,
+M8, M9, V7 and V8 as revision A has them (specification, Revision B layout). Revision B's views come from its own flow folder, with the same target
 and file names, and its pin orders are written again from its layout.

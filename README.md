@@ -8,44 +8,46 @@ those registers, and forwards every other packet to the micro-engine over a
 256-bit valid/ready port. Software programs it over a 32-bit AHB-Lite slave.
 It is implemented flat in ASAP7 at 850 MHz.
 
-![final layout of run 24, spare groups ringed](runs/r12_final.png)
+![final layout of revision A in run 26, release 1.2, spare groups ringed](runs/r12_final.png)
 
 ## Status
 
-Release 1.2 puts groups of spare cells into revision A and builds revision
-B as a metal-only change on them (specification, Spare cells and Revision
-B layout). It is not made yet.
+Release 1.2 is commit abb1245 (run 26, runs/r12_spares.rst). It puts
+groups of spare cells into revision A and builds revision B as a
+metal-only change on them (specification, Spare cells and Revision B
+layout). One clean ``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record``
+of that commit with nothing copied in exited 0: SIGNOFF PASS for
+``cp_parser`` (28 checks passed) and for ``cp_parser_eco`` (28
+checks passed, frozen with the base layers included), and every project
+script passed on both revisions (scan shift, clock slew, layout check,
+four-state). ``make release`` on that build, from the same clone, gave
+SIGNOFF PASS for both (29 checks passed each). signoff/pending is
+empty. The commits after abb1245 add only the run's record and documents,
+and runs/signoff.csv holds the figures that run 26 recorded. The tables
+below give run 26's figures.
 
-Run 25 (runs/r12_spares.rst), one clean ``make signoff FLOW_THREADS=12
-SIGNOFF_FLAGS=--record`` of commit 4a83d8f with nothing copied in, signed off
-revision A: SIGNOFF PASS for ``cp_parser``, 28 checks passed, setup +3.8 ps
-at SS and hold +2.4 ps at FF, and its project scripts passed (scan shift,
-clock slew with 0 of 7,283 tree pins over 60 ps, layout check, four-state).
-``make release-a`` on its build gave SIGNOFF PASS (29 passed). Its revision B
-was still being built when this was written, so ``make release-b`` was not
-run.
+Revision B touches metal and vias only: M1 to M7 and V1 to V6. It adds,
+moves, removes and resizes no cell, rewires 25 (7 of them spares), routes
+19 nets again, and holds M8, M9, V7 and V8, the base layers, the clock tree
+but the new sink, the pins, the pin order and the outline unchanged.
 
-Run 24, the same flow at commit 91a1dc4 without the last round's RVT step,
-ended SIGNOFF FAIL for revision A on hold alone (-0.25 ps at FF at one
-memory address behind LVT cells only), with every other check and every
-project script passing. Its revision B, the metal-only change, added, moved
-and removed no cell, held the base layers, clock tree, pins, pin order,
-outline and the layers V7 to M9, proved equivalent to the revision B RTL,
-kept the header loop at one cycle (+61.4 ps) and failed sign-off only on
-revision A's hold miss. The tables below give run 24's figures, which run 25
-repeats but for the hold at FF.
+Release 1.1 is commit 9e916b7 (run 23, runs/r11_designed_tree.rst): SIGNOFF
+PASS for both revisions, every project script passing, ``make release-a``
+and ``make release-b`` SIGNOFF PASS. Its revision B is an all-layer change
+(7 cells added, 8 tie cells removed). Release 1.0 is commit 71f8919 (run
+22, runs/r10_release.rst), whose tree read 100 tree pins over the
+clock-path limit, worst 137.0 ps.
 
-Release 1.1 is commit 9e916b7 (run 23, runs/r11_designed_tree.rst) and stays
-the signed-off release: SIGNOFF PASS for both revisions, every project
-script passing, ``make release-a`` and ``make release-b`` SIGNOFF PASS. Its
-revision B is an all-layer change (7 cells added, 8 tie cells removed).
-Release 1.0 is commit 71f8919 (run 22, runs/r10_release.rst), whose tree
-read 100 tree pins over the clock-path limit, worst 137.0 ps.
+Runs 24 (commit 91a1dc4) and 25 (commit 4a83d8f) came before the release.
+Run 24 ended SIGNOFF FAIL for both revisions on one hold path alone (-0.25
+ps at FF), which commit 4a83d8f mended with one LVT-to-RVT swap in the ECO
+stage's last round; run 25 signed off revision A and stopped before
+revision B was finished.
 
-Changes after release 1.1:
+Release 1.2 changes after release 1.1:
 
 * spare groups: 41 groups (21 in the header loop's fence) of 13 cells, 533
-  cells and 57.4 um2, 0.96% of the cell area, placed after legal placement
+  cells and 57.4 um2, 0.90% of the final cell area, placed after legal placement
   on grids of 35 um and 15 um (flow/spares.tcl, ``make spare-reach``), and
   checked by ``make check-floorplan`` and ``make check-layout``;
 * revision B maps ``FILL_EN`` onto the nearest free spares, cuts the enable
@@ -73,63 +75,61 @@ round-robin order takes a form that Icarus compiles, and the units'
 assertions wait for the synchronizer output (commit 0b97828). The outline is
 fixed at the frozen die, 212.72 x 153.08 um.
 
-Revision A, run 24, commit 91a1dc4 (run 23's figures, release 1.1, are in
-runs/r11_designed_tree.rst):
+Revision A, run 26, commit abb1245, release 1.2 (run 23's figures, release
+1.1, are in runs/r11_designed_tree.rst):
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, slow corner, placed | WNS no worse than -59 ps at 1176 ps | +9.3 ps (hold -3.3 ps at FF) | run 24 |
-| core clock, slow corner, global route | no bound | -89.3 ps, TNS -1.82 ns before repair; hold met with 111 hold buffers after the tree's 2,273 | run 24 |
-| core clock, final | setup and hold met at SS, TT and FF | setup +3.8 ps at SS (+224.7 ps at TT, +260.3 ps at FF); hold +2.4 ps at FF in run 25 (run 24: **-0.25 ps**, 1 endpoint, both modes), +16.6 ps at TT, +28.6 ps at SS | runs 24 and 25, sign-off |
-| header rate | at least 1.0 per cycle | 1.00 | bench, test=workload, run 24 |
-| payload rate | at least 4.0 dwords per cycle | 4.01 | bench, test=workload, run 24 |
-| register-write rate | at least 2.0 per cycle | 2.00 | bench, test=workload, run 24 |
-| register-bus latency | at most 8 cycles | 8 | bench, test=workload, run 24 |
+| core clock, slow corner, placed | WNS no worse than -59 ps at 1176 ps | +9.3 ps (hold -3.3 ps at FF) | run 26 |
+| core clock, slow corner, global route | no bound | -89.3 ps, TNS -1.82 ns before repair; hold met with 111 hold buffers after the tree's 2,273 | run 26 |
+| core clock, final | setup and hold met at SS, TT and FF | setup +3.8 ps at SS (+224.7 ps at TT, +260.3 ps at FF); hold +2.4 ps at FF, +16.6 ps at TT, +28.6 ps at SS (run 24: **-0.25 ps** at FF, 1 endpoint, before commit 4a83d8f) | run 26, sign-off |
+| header rate | at least 1.0 per cycle | 1.00 | bench, test=workload, run 26 |
+| payload rate | at least 4.0 dwords per cycle | 4.01 | bench, test=workload, run 26 |
+| register-write rate | at least 2.0 per cycle | 2.00 | bench, test=workload, run 26 |
+| register-bus latency | at most 8 cycles | 8 | bench, test=workload, run 26 |
 | context switch at a quantum's end | at most 4 cycles (amended from 1, design review DR-17) | 1 to 4 cycles, mean 2.3 over 1,280 switches; header rate 0.989 to 0.994 over all contexts | bench, test=all_streams, 100 seeds |
-| spare cells | groups within 40 um of every cell and 20 um of every cell of the fence | 41 groups, 533 cells, 57.4 um2 (0.90% of the final cell area); every cell within 31.3 um and every fenced cell within 13.2 um of a group's point | run 24, make check-layout |
-| SLVT share | at most 35% of cells | 2.2% (1,014 of 46,971 cells) | run 24, final floorplan check |
-| outline | 1.4:1 at 54% starting utilization, die at most 32,600 um2 | die 212.72 x 153.08 um (32,563 um2) fixed; 53.8% at the floorplan | run 24 |
-| utilization | no bound | 58.3% final (6,357 um2 of cells, 46,971 cells) | run 24, sign-off |
-| coverage | 90% of lines and branches | 99.5% and 98.5%, by the design's own bench | run 24 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 (95.0%), by the design's own bench | run 24 |
-| clock tree | register clock pins within 60 ps; port registers within 58.8 ps of the mean | register pins 41.8 ps at TT; port-register skew 47.3 ps at SS (0 of 694 over); mean insertion 374.0 ps at SS | run 24 |
-| clock-path slew | 60 ps at every pin of the tree at every corner (SDC) | 0 of 7,283 tree pins over at SS, TT and FF in both modes; worst 51.9 ps at SS (``clk``'s input buffer), 41.8 ps at TT, 40.7 ps at FF (make clock-slew) | run 24 |
-| slew | 320 ps at every pin | passes at every corner and mode | run 24 |
-| routing | clean | router 0 markers; the ECO stage's 298 changed nets 0 at its first attempt; signoff routing passes | run 24 |
-| LVS | clean | passes (metal and vias traced to pins; the kit has no device deck) | run 24 |
-| DRC | no class beyond a stock block's | passes | run 24 |
-| static IR drop | within 3% per rail | 2.11% on VDD, 1.99% on VSS | run 24 |
-| power | no bound | 81.9 mW, an estimate on the memories' typical-only models | run 24 |
-| scan shift | every chain | 9 chains pass | run 24, make scan-shift |
-| four-state simulation | no control output unknown after reset | passes (600 cycles) | run 24, make four-state |
+| spare cells | groups within 40 um of every cell and 20 um of every cell of the fence | 41 groups, 533 cells, 57.4 um2 (0.90% of the final cell area); every cell within 31.3 um and every fenced cell within 13.2 um of a group's point | run 26, make check-layout |
+| SLVT share | at most 35% of cells | 2.2% (1,014 of 46,971 cells) | run 26, final floorplan check |
+| outline | 1.4:1 at 54% starting utilization, die at most 32,600 um2 | die 212.72 x 153.08 um (32,563 um2) fixed; 53.8% at the floorplan | run 26 |
+| utilization | no bound | 58.3% final (6,357 um2 of cells, 46,971 cells) | run 26, sign-off |
+| coverage | 90% of lines and branches | 99.5% and 98.5%, by the design's own bench | run 26 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 (95.0%), by the design's own bench | run 26 |
+| clock tree | register clock pins within 60 ps; port registers within 58.8 ps of the mean | register pins 41.8 ps at TT; port-register skew 47.3 ps at SS (0 of 694 over); mean insertion 374.0 ps at SS | run 26 |
+| clock-path slew | 60 ps at every pin of the tree at every corner (SDC) | 0 of 7,283 tree pins over at SS, TT and FF in both modes; worst 51.9 ps at SS (``clk``'s input buffer), 41.8 ps at TT, 40.7 ps at FF (make clock-slew) | run 26 |
+| slew | 320 ps at every pin | passes at every corner and mode | run 26 |
+| routing | clean | router 0 markers; the ECO stage's 298 changed nets 0 at its first attempt; signoff routing passes | run 26 |
+| LVS | clean | passes (metal and vias traced to pins; the kit has no device deck) | run 26 |
+| DRC | no class beyond a stock block's | passes | run 26 |
+| static IR drop | within 3% per rail | 2.11% on VDD, 1.99% on VSS | run 26 |
+| power | no bound | 81.9 mW, an estimate on the memories' typical-only models | run 26 |
+| scan shift | every chain | 9 chains pass | run 26, make scan-shift |
+| four-state simulation | no control output unknown after reset | passes (600 cycles) | run 26, make four-state |
 
-Revision B, run 24, commit 91a1dc4, its own configuration (signoff/cp_parser_eco.toml),
+Revision B, run 26, commit abb1245, release 1.2, its own configuration (signoff/cp_parser_eco.toml),
 a metal-only change on revision A's spares (release 1.1's all-layer revision
 B is in runs/r11_designed_tree.rst):
 
 | target | required | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on slack alone (revision A's hold miss, -0.25 ps at FF); 27 checks passed | run 24 |
-| cells | at most 400 added or moved | 0 added, 0 moved, 0 removed, 0 resized; 25 rewired (7 spares, 8 enable-pin cells, 8 tie cells, the read-back load and a chain neighbour) | run 24, ECO count and sign-off goals |
-| nets | no bound | 19 routed again, 28 with changed wires (8 tie nets removed); the one clock net among them is the leaf that the new register joins | run 24, ECO count |
-| layers | metal only | M1 to M7 and V1 to V6 touched; M8, M9, V7 and V8 unchanged | run 24, flow log and sign-off frozen |
-| frozen | base layers (cells, places, fill), clock tree, pins, pin order, outline | 0 changes each | run 24, sign-off |
-| header loop | one cycle at 850 MHz | offset loop +61.4 ps at SS; new paths +483.0 ps setup or more and +31.4 ps hold or more | run 24, flow extraction |
-| equivalence | the resynthesized revision B RTL | 451 of 451 outputs, 5,640 of 5,640 registers proved equal | run 24, sign-off |
-| header rate | at least 1.0 per cycle, with ``FILL_EN`` set and over all-ones headers | 1.00 and 1.00 | bench, run 24 |
-| routing | no router marker | 0 markers at the first attempt, 18 minutes at 12 threads | run 24 |
-| scan shift, clock slew | every chain; 60 ps on the tree | 9 chains pass; 0 of 7,284 tree pins over, worst 51.9 ps | run 24, make scan-shift and clock-slew |
-| power, IR drop | no bound; 3% per rail | 82.2 mW; 2.11% and 1.99% | run 24 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; setup +3.9 ps at SS, hold +2.4 ps at FF (run 24: SIGNOFF FAIL on revision A's hold miss alone) | run 26 |
+| cells | at most 400 added or moved | 0 added, 0 moved, 0 removed, 0 resized; 25 rewired (7 spares, 8 enable-pin cells, 8 tie cells, the read-back load and a chain neighbour) | run 26, ECO count and sign-off goals |
+| nets | no bound | 19 routed again, 28 with changed wires (8 tie nets removed); the one clock net among them is the leaf that the new register joins | run 26, ECO count |
+| layers | metal only | M1 to M7 and V1 to V6 touched; M8, M9, V7 and V8 unchanged | run 26, flow log and sign-off frozen |
+| frozen | base layers (cells, places, fill), clock tree, pins, pin order, outline | 0 changes each | run 26, sign-off |
+| header loop | one cycle at 850 MHz | offset loop +61.4 ps at SS; new paths +483.0 ps setup or more and +31.4 ps hold or more | run 26, flow extraction |
+| equivalence | the resynthesized revision B RTL | 451 of 451 outputs, 5,640 of 5,640 registers proved equal | run 26, sign-off |
+| header rate | at least 1.0 per cycle, with ``FILL_EN`` set and over all-ones headers | 1.00 and 1.00 | bench, run 26 |
+| routing | no router marker | 0 markers at the first attempt, 15 minutes of detailed routing at 12 threads | run 26 |
+| scan shift, clock slew | every chain; 60 ps on the tree | 9 chains pass; 0 of 7,284 tree pins over, worst 51.9 ps | run 26, make scan-shift and clock-slew |
+| power, IR drop | no bound; 3% per rail | 82.2 mW; 2.11% and 1.99% | run 26 |
 
-Open items stand in signoff/pending, which is empty. What is still open
-for release 1.2 is listed above: a revision B of the release commit signed
-off, ``make release`` on that build, and the pin orders from its layouts. The design
-is flat, so flat timing across a hierarchy does not apply. Hand-off views
-come from ``make views`` and pin orders from ``make pin-order``
-(doc/pin_order_rb.csv and doc/pin_order_me.csv, generated from run 19's
-final layout; runs 21, 22 and 23 write the same files, for both
-revisions). They have not been written from runs 24 and 25. The views of
-run 25's revision A were written and read back.
+Open items stand in signoff/pending, which is empty. The design is flat, so
+flat timing across a hierarchy does not apply. Hand-off views come from
+``make views`` and pin orders from ``make pin-order`` (doc/pin_order_rb.csv
+and doc/pin_order_me.csv, first generated from run 19's final layout). Run
+26 wrote the views of both revisions of release 1.2 and read each back, and
+its pin orders of both revisions equal the committed files, as those of
+runs 21, 22 and 23 did.
 
 The flow's stages are synthesis, floorplan, power grid, placement (spare
 groups last), clock tree, global routing, detailed routing, an ECO stage,
