@@ -109,6 +109,11 @@ min = 2.0
 figure = "bench_regbus_latency_cycles"   # queue read to rb_valid without backpressure
 max = 8
 
+# workload power at the typical corner, memories included
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
 # outline at RTL freeze: 212.72 x 153.08 um die, core 1.4:1 at 54% starting utilization
 [[goal]]
 figure = "die_area_um2"
