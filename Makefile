@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/cp_parser.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: all check bench early four-state signoff clean
+.PHONY: all check bench early four-state memory-gate-probe signoff clean
 
 all: check
 
@@ -19,6 +19,9 @@ early: $(FLOW_OUT)/placed.odb
 
 four-state:
 	scripts/four_state_sim.sh
+
+memory-gate-probe:
+	scripts/memory_gate_probe.sh
 
 # The whole sign-off on the final layout, the project's own checks, then
 # revision B built from that layout and judged by its own configuration. Each

@@ -486,3 +486,191 @@ netlist and did not hold on the spared layout.
      - minor
      - The specification reads 5.18 um and 1.40 um2.
      - ``make check-floorplan``, spare groups (area of the groups)
+
+Memory clock gates
+------------------
+
+The change that puts a clock gate in front of each of the twelve memories
+was reviewed against the requirements and the specification before the run
+that builds it, by working concrete cases through its RTL, its constraints
+and the tree stage. Timing and slew figures in MG-5 to MG-7 come from the
+kit's Liberty on a netlist of one launch flop, one gate and one macro, with
+the functional mode's derates and uncertainty. MG-5, MG-7, MG-8 and MG-9
+were found on the first form of the change, in which each gate took the
+memory's own ``ce`` and drove the memory's clock pin, and the change was
+reworked before any layout was built from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MG-1
+     - No fault. A queue read in cycle N opens the gate for the edge that
+       ends N, and the header loop takes ``rd_out`` at the end of N+1, since
+       ``capture_pending`` lasts one cycle. A bank's word is taken on
+       ``read_clock`` one cycle after ``read_issue`` in the same way. With no
+       access in N+1 the gate is closed and the output holds. A fill or a
+       bank write in N+1 gives an edge at the end of N+1, which changes the
+       output only after the macro's clock-to-output delay, as with the
+       ungated clock. An Icarus run of the bank wrapper with the kit's gate
+       model held the read word through two idle cycles.
+     - none
+     - None needed.
+     - locked testbench, every run (16 of 16 bench items on the changed
+       RTL), whose data checks fail on a lost write or a stale word
+   * - MG-2
+     - No fault. The enable of a fill beat rises in cycle N after the edge,
+       the gate's latch passes it in the low phase, and the edge that ends N
+       writes the line. In the wrapper run a write in the first cycle after
+       three idle cycles was written, a read in the next cycle returned it,
+       and ``we`` without ``ce`` gave no edge. A beat that arrives with a
+       flush still enables the memory and writes a line that the cleared
+       pointers never read. The case depends on the enable meeting the
+       gate's setup (MG-5).
+     - none
+     - None needed.
+     - locked testbench, every run
+   * - MG-3
+     - No fault in operation. ``clearing`` is set from the first edge with
+       the splitter's reset copy low and forces each bank's ``enable`` and
+       ``write``, so the bank gates stay open through the reset and the 256
+       clearing cycles. A core reset that lowers an enable inside the gate's
+       setup window can shorten or drop that cycle's edge, as it could break
+       ``ce_in`` setup before, and the queue pointers are then cleared and
+       the banks rewritten. ``hresetn`` reaches no memory enable. With the
+       enable unknown at the start of a four-state run, the kit's gate model
+       gives one unknown edge, which the memory model takes as a cycle
+       without access (output unknown, contents kept), and the gate closes
+       once the reset has cleared the enable. The specification (Clocks and
+       resets) still ORs the domain's reset into every functional clock
+       gate's enable, which the memory gates do not do.
+     - minor
+     - Done. Clocks and resets now ORs the reset into the enables of the
+       registers' gates, and Power says that the memory gates take no reset
+       because the memories hold no reset state and the clearing holds the
+       banks' enables high.
+     - four-state simulation (passed on the changed RTL, 600 cycles after
+       reset); ``test=reset`` at seeds 7 and 8
+   * - MG-4
+     - No fault. In shift the test pin opens every memory gate, so the
+       memories are clocked on every shift edge with whatever enables the
+       chains hold, as they were before the change, and no memory is part
+       of a chain. In capture a memory is clocked only where its functional
+       enable is high, like the other gated registers. The shift
+       constraints hold ``scan_en`` at 1, so the gates pass the scan clock
+       and need no new constraint.
+     - none
+     - None needed.
+     - scan shift script; signoff timing, shift mode
+   * - MG-5
+     - The clock-gating check takes the enable at the gate's CLK pin, which
+       is the gate's own delay ahead of the memory's clock, and the kit gives
+       no smaller setup. At SS into the macro's 25 fF and 3 fF of wire, CLK to
+       GCLK is 150.9 ps for ICGx1 and 55.6 ps for ICGx5, and ENA setup is 52.2
+       to 54.0 ps against 50 ps at ``ce_in``. The netlist reads 58.8 ps less
+       slack at ENA than at ``ce_in`` of the same memory with ICGx5, and 60.9
+       and 69.3 ps less with ICGx4 and ICGx3. The enable with run 26's worst
+       57.9 ps at ``ce_in`` is left at about -1 ps if the memory's clock keeps
+       its arrival. The balance step may put that clock anywhere from 12 ps
+       before to 22 ps after the registers' mean, where the Clock tree table
+       has the memories 15 ps after it, so the enable ends between -28 and
+       +6 ps.
+     - serious
+     - Done. The gates take earlier conditions that cover every access and
+       ``ce_in`` stays exact. A queue's gate opens for ``fill_valid`` or any
+       unread line (``unread``, a register), and a bank's for ``clearing``,
+       a write registered a cycle ahead (``write_due``) or a shadow read
+       request for the bank. The specification (Power) gives the figures.
+       On the tree stage of the first layout built with it, the gates'
+       enables read 151 to 412 ps of setup slack at SS.
+     - signoff timing, func SS, clock-gating checks (run 27)
+   * - MG-6
+     - No fault. ENA hold at FF is -11 to -17 ps in the kit's Liberty, and
+       the gate's CLK pin is reached a gate delay before the memory's clock,
+       so the netlist reads 80.9 ps of hold slack at ENA with ICGx5. The
+       memory's own pins keep their 50 ps hold against a clock that now
+       comes through the gate (28.1 ps at FF for ICGx5 against 23.0 ps for
+       the BUFx12 it replaces), which asks about 5 ps more of the address,
+       data and enable paths.
+     - none
+     - None needed. Hold repair covers the 5 ps.
+     - signoff timing, func FF, hold (run 27)
+   * - MG-7
+     - The tree's slew repair sizes a gate up to ICGx5 and no further. At SS
+       an ICGx5 drives the macro's 25 fF with 65.3 ps at GCLK, and 72.2 ps
+       with 3 fF of wire (ICGx4 86.4 ps, ICGx1 325 ps), against the SDC's
+       60 ps on every clock path and the 42 ps build target. The BUFx12 that
+       it replaces reads 37.9 ps there. Repair stops with FLW 405 on all
+       twelve nets, and the clock-slew script fails on the twelve GCLK pins
+       at SS in both modes, although the macro's pin reads 54.1 ps in its own
+       20 to 80% thresholds and TT reads 47.4 ps. ICGx6p67DC and ICGx8DC
+       meet the slew (53.0 and 45.1 ps) but take 91 ps of ENA setup at SS.
+     - serious
+     - Done. Each memory gate stays ICGx1 and drives the memory's own
+       BUFx12 leaf driver beside the clock pin, which reads 37.9 ps as
+       before. The gate's clock pin then stands a buffer level further
+       ahead, which the early enables of MG-5 allow.
+     - clock-slew script in ``make signoff``, SS corner (run 27); FLW 403
+       and 405 lines of the tree stage
+   * - MG-8
+     - The step that builds the level above the leaves moves only BUF
+       drivers of sinks, so each memory gate stays on the net that fed the
+       leaf buffers while the leaf buffers, and before the change the
+       memory's own leaf driver, go one group buffer lower. The memory then
+       arrives early by a group and a leaf buffer less the gate's delay, and
+       the balance step adds BUFx4 delay buffers ahead of the gate until it
+       lies within 12 ps before and 22 ps after the mean. The balance can
+       close, because the memory's clock pin is now counted as the gate's
+       sink. The specification's "the memory thus stays a leaf level deep"
+       does not hold, and "every register and memory then sits one level
+       deeper alike" (Clock tree) no longer covers the memories.
+     - minor
+     - Done by the fix of MG-7. The BUFx12 after the gate is a leaf
+       driver, so the memory sits a gate and a leaf buffer below the net
+       above the group level, where the registers sit a group and a leaf
+       buffer below it, and the gate's branch is balanced like the other
+       gated branches. The specification (Power) says so.
+     - the tree stage's clock balance report (FLW 406) and skew report
+       (run 27)
+   * - MG-9
+     - ``clock_enable`` and ``ce`` of every wrapper are tied to one net, so
+       the assertion reduces to ``ce`` implies ``ce`` and cannot fail on this
+       design. An access on an edge that the gate stops comes from the gate's
+       setup (MG-5), which no RTL assertion sees. The run with queue 0's gate
+       on ``fill_valid`` alone shows only that the assertion fires when the
+       two nets differ.
+     - minor
+     - Done with MG-5. The gate enable and ``ce`` are separate nets, and
+       ``make memory-gate-probe`` takes the fill out of a queue's gate
+       enable and the registered write out of a bank's, upon which the
+       testbench fails on the assertion (12 runs each). The gate's own
+       timing is bounded by the clock-gating checks.
+     - ``make memory-gate-probe``; locked testbench; signoff timing,
+       clock-gating checks (run 27)
+   * - MG-10
+     - No fault found. The gate is a kit cell instanced in the wrapper, so
+       synthesis keeps it and equivalence compares the same cell on both
+       sides. Gate-level simulation uses the same latch model as the RTL
+       bench, which passed every run on the changed RTL. Neither check was
+       run on a netlist of the change.
+     - none
+     - None needed.
+     - signoff equiv and gatesim (run 27)
+   * - MG-11
+     - No fault. Only the clock pin's 1.345 pJ per edge (2.287 mW a memory at
+       850 MHz) depends on the gate. With the 160,750 idle cycles of the
+       Power table the saving is 25.6 mW and the workload reads about 56.2
+       mW, an estimate on the typical-only memory model. The sign-off power
+       check reads the workload's activity on every pin, clock pins
+       included, so the gated clocks count. With the queue gates open in
+       every cycle the figure would be 69.0 mW, so a coarser queue enable
+       (MG-5) still meets the limit. The gates themselves take well under
+       0.1 mW in all.
+     - none
+     - None needed.
+     - signoff power, workload activity (run 27)

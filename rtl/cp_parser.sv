@@ -267,6 +267,7 @@ module cp_parser #(
     cp_prefetch_queue prefetch (
       .clk               (clk),
       .core_rst_n        (core_rst_n),
+      .scan_en           (scan_en),
       .flush             (stream_flush[s]),
       .reserve_valid     (queue_reserve[s]),
       .reserve_lines     (queue_reserve_lines[s]),

@@ -1,6 +1,7 @@
 module cp_prefetch_queue (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
   input  logic         flush,
   input  logic         reserve_valid,
   input  logic [2:0]   reserve_lines,
@@ -24,6 +25,7 @@ module cp_prefetch_queue (
   logic [6:0] read_pointer;
   logic [6:0] release_pointer;
   logic [6:0] unread_lines;
+  logic clock_enable;
   logic [6:0] filled_lines;
   logic unread_next;
   logic filled_next;
@@ -145,13 +147,19 @@ module cp_prefetch_queue (
   assign memory_enable = fill_valid || read_request;
   assign memory_address = fill_valid ? fill_pointer[5:0] : read_pointer[5:0];
 
+  // The read request comes late from the header loop, too late for the
+  // memory's clock gate, so the gate opens whenever a line is unread.
+  assign clock_enable = fill_valid || unread;
+
   cp_sram_64x256 memory (
-    .clk   (clk),
-    .ce    (memory_enable),
-    .we    (fill_valid),
-    .addr  (memory_address),
-    .wdata (fill_data),
-    .rdata (read_data)
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .clock_enable (clock_enable),
+    .ce           (memory_enable),
+    .we           (fill_valid),
+    .addr         (memory_address),
+    .wdata        (fill_data),
+    .rdata        (read_data)
   );
 
   // fill and read share the single port in opposite phases

@@ -298,10 +298,26 @@ module cp_reg_splitter #(
   assign read_data = read_word[31:0];
   assign read_parity_error = half_parity(read_word[31:0]) != read_word[33:32];
 
+  // The banks' clock gates take each write from flops of their own a cycle
+  // ahead, because the decoded write and read requests arrive too late.
+  logic [5:0] write_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_due <= '0;
+    end else begin
+      for (int b = 0; b < 6; b++) begin
+        write_due[b] <= (send_first && held_place[0].shadowed && held_place[0].bank == 3'(b))
+          || (send_second && held_place[1].shadowed && held_place[1].bank == 3'(b));
+      end
+    end
+  end
+
   // shadow banks
   for (genvar b = 0; b < 6; b++) begin : bank
     logic lane_first;
     logic enable;
+    logic clock_enable;
     logic write;
     logic [7:0] entry;
     logic [33:0] word;
@@ -309,6 +325,7 @@ module cp_reg_splitter #(
     assign lane_first = write_valid[0] && write_place[0].bank == 3'(b);
     assign write = clearing || bank_written[b];
     assign enable = write || (read_issue && read_bank_select[b]);
+    assign clock_enable = clearing || write_due[b] || (read_request && read_bank_select[b]);
 
     always_comb begin
       if (clearing) begin
@@ -327,12 +344,14 @@ module cp_reg_splitter #(
     end
 
     cp_sram_256x34 memory (
-      .clk   (clk),
-      .ce    (enable),
-      .we    (write),
-      .addr  (entry),
-      .wdata (word),
-      .rdata (bank_data[b])
+      .clk          (clk),
+      .test_enable  (scan_en),
+      .clock_enable (clock_enable),
+      .ce           (enable),
+      .we           (write),
+      .addr         (entry),
+      .wdata        (word),
+      .rdata        (bank_data[b])
     );
   end
 
