@@ -73,11 +73,22 @@ proc cluster_loads {loads size span {least 2}} {
 # and run 17's gated trees missed the clock slew limit by up to 66 ps there.
 # Gates are split by spread alone, since each copy lengthens the enable net:
 # the header loop's slot enables missed setup by 167 ps when the slot gates
-# were also split by count. The span keeps the fenced gates (about 120 um)
-# whole.
+# were also split by count. The fenced gates (about 120 um) stay whole for
+# the same reason.
+# A memory's own clock gate drives its clock pin alone and is left to the
+# memories' step below.
+proc memory_gate {inst} {
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set clones 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [memory_gate $inst]} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
@@ -91,8 +102,9 @@ foreach inst [$block getInsts] {
   if {[llength $loads] == 0} {
     continue
   }
+  set span [expr {[$inst getGroup] eq "NULL" ? $::env(GATE_SPLIT_SPAN) : 1e9}]
   set first 1
-  foreach entry [cluster_loads $loads [llength $loads] $::env(GATE_SPLIT_SPAN) 1] {
+  foreach entry [cluster_loads $loads [llength $loads] $span 1] {
     lassign $entry centre group
     if {$first} {
       $inst setLocation {*}$centre
@@ -124,11 +136,25 @@ utl::info FLW 409 "$clones clock gate copies for groups of registers"
 detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
 
 # The tree builder puts the memories on a tree of their own, clocked well
-# before their registers. Their clock pins are left out of the tree and joined
-# to it afterwards, each facing pair on a leaf driver of its own.
+# before their registers. Their clock gates are left out of the tree and
+# joined to it afterwards, each beside its memory's clock pin. A memory
+# without a gate is joined on a leaf driver of its own.
+set memory_gates [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    [$inst findITerm clk] disconnect
+    set clock_iterm [$inst findITerm clk]
+    set gate "NULL"
+    foreach iterm [[$clock_iterm getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate ne "NULL"} {
+      dict set memory_gates [$inst getName] $gate
+      [$gate findITerm CLK] disconnect
+    } else {
+      $clock_iterm disconnect
+    }
   }
 }
 
@@ -268,16 +294,22 @@ foreach inst [$block getInsts] {
   }
 }
 # The clock pin of a memory loads 25 fF, so each memory gets its own driver
-# beside that pin, outside the halo.
+# beside that pin, outside the halo. It joins the net that feeds the nearest
+# leaf buffers, where a memory with a clock gate gets the gate ahead of it.
+# No gate of the kit drives 25 fF within the slew limit at SS with an enable
+# setup that the memories' enables meet.
 set leaf_master [$db findMaster $::env(CTS_BUFFER)]
 set micron [$block getDbUnitsPerMicron]
 set index 0
+set gated_memories 0
+set memory_gate_nets {}
 foreach macro [concat {*}$pairs] {
   set box [$macro getBBox]
   set pin_box [[$macro findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+  set left [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x}]
+  if {$left} {
     set x [expr {[$box xMin] - ($::env(MACRO_HALO) + 2) * $micron}]
   } else {
     set x [expr {[$box xMax] + ($::env(MACRO_HALO) + 1) * $micron}]
@@ -295,14 +327,28 @@ foreach macro [concat {*}$pairs] {
   set driver [odb::dbInst_create $block $leaf_master clkbuf_memory_$index]
   $driver setLocation $x $y
   $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect [[$nearest findITerm A] getNet]
   set net [odb::dbNet_create $block clknet_memory_$index]
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net
+  [$macro findITerm clk] disconnect
   [$macro findITerm clk] connect $net
+  if {[dict exists $memory_gates [$macro getName]]} {
+    set gate [dict get $memory_gates [$macro getName]]
+    set gate_x [expr {$left ? $x - [[$gate getMaster] getWidth] : $x + [[$driver getMaster] getWidth]}]
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+    set gated [[$gate findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    [$driver findITerm A] connect $gated
+    lappend memory_gate_nets [$gated getName]
+    incr gated_memories
+  } else {
+    [$driver findITerm A] connect [[$nearest findITerm A] getNet]
+  }
   incr index
 }
-utl::info FLW 401 "$index memory leaf drivers beside [llength $leaves] register leaves"
+utl::info FLW 401 "$gated_memories memory clock gates and $index memory leaf drivers beside [llength $leaves] register leaves"
 
 # clock slew repair
 proc clock_pin_name {iterm} {
@@ -444,7 +490,7 @@ proc drives_sinks {inst} {
 
 set upper {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [string match *_trunk* [$net getName]]} {
+  if {[$net getSigType] ne "CLOCK" || [string match *_trunk* [$net getName]] || [$net getName] in $memory_gate_nets} {
     continue
   }
   set driver "NULL"
@@ -660,7 +706,7 @@ proc tree_sinks {net} {
         if {[[$inst findITerm Y] getNet] ne "NULL"} {
           lappend queue [[$inst findITerm Y] getNet]
         }
-      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
         lappend sinks $iterm
       }
     }

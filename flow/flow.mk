@@ -120,7 +120,7 @@ export CLOCK_SPLIT_SIZE := 10
 export CLOCK_SPLIT_SPAN := 40
 export CLOCK_GROUP_SIZE ?= 8
 export CLOCK_GROUP_SPAN ?= 40
-export GATE_SPLIT_SPAN := 130
+export GATE_SPLIT_SPAN := 100
 export CLOCK_UPSIZE_REACH := 60
 export CLOCK_CLONE_ROUNDS := 3
 export CLOCK_REPAIR_PASSES := 10
@@ -136,6 +136,10 @@ export LEGALIZE_DISPLACEMENT := 60 30
 
 # routing and layout
 export ROUTE_ADJUSTMENT := 0.25
+# The global route estimates its wires with the kit's layer capacitance times
+# this factor. Run 26's extracted routed layout read 8% more capacitance than
+# the estimate on nets above 10 fF, and 7 to 9% more along its worst paths.
+export ROUTE_CAP_SCALE := 1.10
 export ROUTE_END_ITERATION := 16
 export ECO_SLEW_MARGIN := 20
 export ECO_CAP_MARGIN := 20
