@@ -696,7 +696,9 @@ between facing memories are left out of that rule, because the channels
 take no spares. The groups are
 placed after legal placement and before the tree, on free sites near their
 points with every other cell locked, and the channels are held by hard
-copies of their blockages for that step. They are then fixed and marked
+copies of their blockages for that step. A group whose cells the legalizer leaves
+more than 5 um from its point goes back to its planned rows, fixed, and the
+logic within 15 um of the point is legalized again around it. They are then fixed and marked
 dont_touch, so that no later step sizes, moves or removes them, and the
 groups in the fence join the header loop's group. On run 23's placed layout
 this gives 41 groups, 21 of them in the fence, of 533 cells and 57.4 um2,

@@ -203,6 +203,7 @@ proc place_spares {} {
   }
   close $plan
   set spares {}
+  set planned [dict create]
   foreach point $points {
     lassign $point name x y in_fence
     set tie [odb::dbInst_create $block [$db findMaster $::env(SPARE_TIE)] ${name}_tie]
@@ -233,6 +234,7 @@ proc place_spares {} {
       foreach cell $row {
         $cell setLocation $left [expr {$bottom + $offset * $row_height}]
         $cell setPlacementStatus PLACED
+        dict set planned $cell [list $name $left [expr {$bottom + $offset * $row_height}]]
         incr left [[$cell getMaster] getWidth]
         if {$in_fence} {
           $group addInst $cell
@@ -267,6 +269,49 @@ proc place_spares {} {
   foreach blockage $hard {
     odb::dbBlockage_destroy $blockage
   }
+
+  # A group that the legalizer spread beyond the reach of its point goes back
+  # to its planned rows, fixed, and the logic within a window around it makes
+  # room: run 27's spare39_flop was pushed 5.1 um away by locked logic.
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(SPARE_GROUP_REACH) * $dbu}]
+  set far {}
+  foreach point $points {
+    lassign $point name x y
+    foreach cell $spares {
+      lassign [dict get $planned $cell] owner
+      lassign [$cell getLocation] cx cy
+      if {$owner eq $name && abs($cx - $x) + abs($cy - $y) > $reach && $name ni $far} {
+        lappend far $name
+      }
+    }
+  }
+  if {[llength $far] > 0} {
+    set window [expr {3 * $reach}]
+    foreach point $points {
+      lassign $point name x y
+      if {$name ni $far} {
+        continue
+      }
+      foreach cell $spares {
+        lassign [dict get $planned $cell] owner px py
+        if {$owner eq $name} {
+          $cell setLocation $px $py
+        }
+      }
+      foreach inst $locked {
+        lassign [$inst getLocation] ix iy
+        if {abs($ix - $x) <= $window && abs($iy - $y) <= $window} {
+          $inst setPlacementStatus PLACED
+        }
+      }
+    }
+    foreach cell $spares {
+      $cell setPlacementStatus FIRM
+    }
+    detailed_placement
+    utl::info FLW 306 "[llength $far] spare groups put back at their points: [join $far {, }]"
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -277,7 +322,6 @@ proc place_spares {} {
     set master [$cell getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
   }
-  set dbu [$block getDbUnitsPerMicron]
   utl::info FLW 305 [format "%d spare groups (%d in the fence), %d cells, %.1f um2" [llength $points] \
     [llength [lsearch -all -index 3 $points 1]] [llength $spares] [expr {$area / $dbu / $dbu}]]
 }
