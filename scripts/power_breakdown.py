@@ -11,7 +11,7 @@ all from one sign-off output folder, and prints:
   at the edges that the pin saw), the rest of its internal and switching
   power (data, address and enable pins), its leakage, the added figure, and
   its accessed and idle cycles in the workload run (ce_in's high time over
-  the clock period).
+  the clock period), and the cycles in which its clock pin was clocked.
 
 Groups are found by instance and cell name: memories (fakeram7_*), clock
 tree (clk*, clock_trunk*, clkload* and every ICG), hold buffers (hold*),
@@ -94,7 +94,9 @@ def main():
         added = ADDED_MW[cell]
         added_total += added
         accessed = duty[name] * cycles
-        rows.append((name, clock_pin, internal - clock_pin + switching, leakage, added, accessed, cycles - accessed))
+        clocked = edges[name] / 2 * workload_ns * 1e-9
+        rows.append((name, clock_pin, internal - clock_pin + switching, leakage, added, accessed, cycles - accessed,
+                     clocked))
 
     def line(cells, widths):
         return " ".join(str(c).ljust(w) for c, w in zip(cells, widths)).rstrip()
@@ -112,14 +114,14 @@ def main():
     print(line(["per-macro figure, added", "", f"{added_total:.2f}"], widths))
     print(rule)
     print()
-    widths = [38, 10, 10, 9, 7, 9, 9]
+    widths = [38, 10, 10, 9, 7, 9, 9, 9]
     rule = " ".join("=" * w for w in widths)
     print(rule)
-    print(line(["memory", "clock pin", "data pins", "leakage", "added", "accessed", "idle"], widths))
+    print(line(["memory", "clock pin", "data pins", "leakage", "added", "accessed", "idle", "clocked"], widths))
     print(rule)
-    for name, clock_pin, data, leakage, added, accessed, idle in rows:
+    for name, clock_pin, data, leakage, added, accessed, idle, clocked in rows:
         print(line([f"``{name}``", f"{clock_pin:.3f}", f"{data:.3f}", f"{leakage:.3f}", f"{added:.1f}",
-                    f"{accessed:.0f}", f"{idle:.0f}"], widths))
+                    f"{accessed:.0f}", f"{idle:.0f}", f"{clocked:.0f}"], widths))
     sums = [sum(r[i] for r in rows) for i in range(1, 5)]
     print(line(["all twelve", f"{sums[0]:.2f}", f"{sums[1]:.2f}", f"{sums[2]:.2f}", f"{sums[3]:.1f}", "", ""], widths))
     print(rule)
