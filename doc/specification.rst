@@ -609,8 +609,8 @@ reducing them is a timing measure and not a power one. Gating more
 registers, downsizing with margin and a shallower tree can together recover
 at most part of the 10.5 mW of registers, tree and logic, and each moves the
 tree or the paths on which the setup and hold margins stand (+3.8 ps and +2.4
-ps in run 26). They are left out while the memory gates alone meet the limit
-with 13.8 mW to spare.
+ps in run 26). They are left out while the memory gates alone meet the limit,
+with 10.8 mW to spare in run 27 (59.2 mW).
 
 Spare cells
 -----------

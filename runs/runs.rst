@@ -306,3 +306,14 @@ DRC counts stay empty until routing is reached.
      - router 0; signoff drc passes
      - 6,357 of cells in sign-off (58.3%), 57.4 of them spares
      - r12_spares.rst
+   * - 27
+     - 1c252a7
+     - 3
+     - memory clock gates on early enables, gate splits above 100 um, global route with 1.10 times the layer capacitance and a second setup repair after its reroute: revision A SIGNOFF PASS (28 passed) at 59.2 mW against 70; revision B metal-only on 7 spares SIGNOFF PASS (28 passed, 0 cells added or moved, 59.1 mW); layout check failed on spare39_flop (5.1 um from its point), so make signoff did not exit 0
+     - +11.1 final (-10.8 routed, +2.0 at global route as written)
+     - 0
+     - +10.0
+     - 0
+     - router 0; signoff drc passes
+     - 6,391 of cells in sign-off (58.4%), 58.8 of them spares
+     - r13_power.rst

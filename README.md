@@ -12,6 +12,41 @@ It is implemented flat in ASAP7 at 850 MHz.
 
 ## Status
 
+Release 1.3 is not made yet. Run 27 (commit 1c252a7, runs/r13_power.rst)
+is one clean ``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` of the
+memory clock gates, with the locked limits and testbench beside it. It
+gave SIGNOFF PASS for ``cp_parser`` (28 checks passed) at 59.2 mW against
+the new bound of 70 mW (run 26: 81.9 mW), with setup +11.1 ps at SS and hold
++10.0 ps at FF (run 26: +3.8 and +2.4 ps). Scan shift, clock slew (worst
+57.8 ps at SS) and four-state passed on revision A, but the layout check
+failed on one spare cell, ``spare39_flop``, which the legalizer left 5.1 um
+from its group's point against 5 um, so ``make signoff`` did not exit 0.
+Revision B, the metal-only change on run 27's spares, gave SIGNOFF PASS
+for ``cp_parser_eco`` (28 passed, 0 cells added or moved, frozen with the
+base layers passing, 59.1 mW), with its count, scan shift and clock slew
+passing. The spare placement now puts such a group back at its
+points and lets the logic around it move (commit after 1c252a7); that fix
+has been run through placement and the floorplan check only, and the next
+step is one clean ``make signoff`` of the current commit and ``make
+release`` on its build. ``make release`` was not run on run 27's build.
+
+Run 27 against run 26:
+
+| figure | run 26 (release 1.2) | run 27 |
+|---|---|---|
+| power at TT, revision A | 81.9 mW | 59.2 mW (limit 70.0) |
+| memories' clock pins | 27.45 mW | 4.82 mW |
+| memories' fixed figure | 42.0 mW | 42.0 mW |
+| registers, tree, logic, hold buffers | 10.65 mW | 10.64 mW |
+| setup at SS, hold at FF | +3.8 ps, +2.4 ps | +11.1 ps, +10.0 ps |
+| routed setup before the ECO stage, global route as written | -102.9 ps, -49.7 ps | -10.8 ps, +2.0 ps |
+| clock slew at SS, port-register skew | 51.9 ps, 47.3 ps | 57.8 ps, 55.1 ps |
+| hold buffers, cells, utilization | 2,421, 46,971, 58.3% | 2,293, 47,021, 58.4% |
+| IR drop, VDD and VSS | 2.11%, 1.99% | 1.35%, 1.26% |
+
+The tables below still give release 1.2's figures (run 26).
+
+
 Release 1.2 is commit abb1245 (run 26, runs/r12_spares.rst). It puts
 groups of spare cells into revision A and builds revision B as a
 metal-only change on them (specification, Spare cells and Revision B
@@ -160,7 +195,11 @@ the floorplan check. `make signoff` rebuilds every result from a clean
 checkout to GDS and runs the whole sign-off.
 
 `make release` then runs `signoff run --release` on each configuration on
-the build that `make signoff` left. `make clock-reach` tabulates the reach
+the build that `make signoff` left. `make memory-gate-probe` breaks a
+queue's and a bank's memory-gate enable in copies of the sources and
+expects the testbench to fail on the wrappers' assertion, and
+`scripts/power_breakdown.py build/signoff/full` tabulates a sign-off run's
+power by group and by memory. `make clock-reach` tabulates the reach
 of one clock buffer that the clock tree is designed to, and `make
 spare-reach` the delay that a spare adds at a distance from its path.
 
