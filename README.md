@@ -25,7 +25,7 @@ Revision B, the metal-only change on run 27's spares, gave SIGNOFF PASS
 for ``cp_parser_eco`` (28 passed, 0 cells added or moved, frozen with the
 base layers passing, 59.1 mW), with its count, scan shift and clock slew
 passing. The spare placement now puts such a group back at its
-points and lets the logic around it move (commit after 1c252a7); that fix
+points and lets the logic around it move (commit de87911); that fix
 has been run through placement and the floorplan check only, and the next
 step is one clean ``make signoff`` of the current commit and ``make
 release`` on its build. ``make release`` was not run on run 27's build.
