@@ -185,6 +185,38 @@ proc spare_points {block} {
   return $named
 }
 
+# The orientation of the row whose bottom edge is at y, so that a cell put
+# back by hand has its rails on the row's rails: the legalizer orients only
+# the cells that it moves, and a fixed cell keeps the orientation it has.
+proc row_orient {block y} {
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      return [$row getOrient]
+    }
+  }
+  utl::error FLW 307 "no row starts at y = $y"
+}
+
+# Every spare cell must lie on a row with that row's orientation, or its
+# rails meet the row's opposite rails. Neither the legalizer's own check nor
+# the placement's legality check reads the orientation, so the spare
+# placement stops here rather than at the supply checks after routing.
+proc check_spare_rows {block spares} {
+  set wrong {}
+  foreach cell $spares {
+    set y [lindex [$cell getLocation] 1]
+    set row [row_orient $block $y]
+    set orient [$cell getOrient]
+    set flipped [dict get {R0 MY MY R0 MX R180 R180 MX} $row]
+    if {$orient ne $row && $orient ne $flipped} {
+      lappend wrong "[$cell getName] ($orient on a $row row)"
+    }
+  }
+  if {[llength $wrong] > 0} {
+    utl::error FLW 308 "[llength $wrong] spare cells against their rows' orientation: [join $wrong {, }]"
+  }
+}
+
 # Every group gets its cells and a tie-low cell at its point. The legalizer
 # then moves only the new cells, to the nearest free sites, and they are
 # fixed there with dont_touch, so that no later stage sizes, moves or removes
@@ -297,6 +329,7 @@ proc place_spares {} {
         lassign [dict get $planned $cell] owner px py
         if {$owner eq $name} {
           $cell setLocation $px $py
+          $cell setOrient [row_orient $block $py]
         }
       }
       foreach inst $locked {
@@ -322,6 +355,7 @@ proc place_spares {} {
     set master [$cell getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
   }
+  check_spare_rows $block $spares
   utl::info FLW 305 [format "%d spare groups (%d in the fence), %d cells, %.1f um2" [llength $points] \
     [llength [lsearch -all -index 3 $points 1]] [llength $spares] [expr {$area / $dbu / $dbu}]]
 }
