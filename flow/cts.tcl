@@ -689,6 +689,108 @@ for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
   }
 }
 
+# A register far from its leaf driver while a leaf of the same tree and
+# depth stands near it moves to that leaf: the tree builder's assignment left
+# fetcher.tracker[1].line_address[1] 50 um from its leaf driver with another
+# leaf of its gate 4 um away, and the routed net read 62.3 ps of clock slew at
+# TT in run 28, above the 60 ps limit, although the placement estimate stayed
+# under the repair target. A tree is the net behind a clock gate or a clock
+# port, and the depth the number of buffers below it, so a moved register
+# keeps its gate and its number of levels.
+proc leaf_tree {driver} {
+  set depth 0
+  set inst $driver
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return "[$net getName]:$depth"
+    }
+    set upper "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper [$iterm getInst]
+      }
+    }
+    if {$upper eq "NULL"} {
+      return ""
+    }
+    if {[string match ICG* [[$upper getMaster] getName]]} {
+      return "[$net getName]:$depth"
+    }
+    if {![string match BUF* [[$upper getMaster] getName]]} {
+      return ""
+    }
+    incr depth
+    set inst $upper
+  }
+}
+
+proc move_far_registers {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(CLOCK_LEAF_REACH) * $micron}]
+  set trees [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] eq "NULL"} {
+      continue
+    }
+    set registers {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+          && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] > 0} {
+      set tree [leaf_tree $inst]
+      if {$tree ne ""} {
+        dict lappend trees $tree [list $inst $registers]
+      }
+    }
+  }
+  set moved 0
+  set worst 0
+  dict for {tree leaves} $trees {
+    foreach entry $leaves {
+      lassign $entry driver registers
+      lassign [$driver getLocation] driver_x driver_y
+      set left [llength $registers]
+      foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= $reach || $left == 1} {
+          continue
+        }
+        set nearest "NULL"
+        set best [expr {$distance / 2}]
+        foreach other $leaves {
+          set candidate [lindex $other 0]
+          lassign [$candidate getLocation] other_x other_y
+          set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$other_distance < $best} {
+            set best $other_distance
+            set nearest $candidate
+          }
+        }
+        if {$nearest ne "NULL"} {
+          $iterm disconnect
+          $iterm connect [[$nearest findITerm Y] getNet]
+          incr moved
+          incr left -1
+          set worst [expr {max($worst, $distance)}]
+        }
+      }
+    }
+  }
+  utl::info FLW 413 [format "%d registers moved to a nearer leaf of their tree, the farthest from %.1f um" \
+    $moved [expr {double($worst) / $micron}]]
+}
+move_far_registers
+
 remove_far_dummy_loads
 
 # gated branches against the ungated tree
