@@ -436,6 +436,12 @@ than repaired after it is built:
   driver over the target is moved to the centre of its loads once, with the
   group buffer that feeds it alone, and then sized up to BUFx16f. BUFx24 is left out, since its slew at the same load is
   hardly better than that of BUFx16f, at a larger input.
+* After the repair, a register more than 20 um from its leaf driver moves
+  to a leaf of the same gate, or of the same clock port, at the same depth
+  that is under half as far, so that it keeps its gate and its number of
+  levels. The tree builder's assignment left one register 50.4 um from its
+  leaf with another leaf of its gate 4.3 um away; the placement estimate
+  kept that net under the target, and routed it read 68.6 ps at SS (run 28).
 * The tree builder's dummy loads that stand more than 20 um from their
   driver are removed, before the repair and again after it has moved
   drivers.
@@ -697,8 +703,11 @@ take no spares. The groups are
 placed after legal placement and before the tree, on free sites near their
 points with every other cell locked, and the channels are held by hard
 copies of their blockages for that step. A group whose cells the legalizer leaves
-more than 5 um from its point goes back to its planned rows, fixed, and the
-logic within 15 um of the point is legalized again around it. They are then fixed and marked
+more than 5 um from its point goes back to its planned rows, fixed, with each
+cell in its row's orientation, and the logic within 15 um of the point is
+legalized again around it. The spare placement stops if any spare cell lies
+against its row's orientation, since neither the legalizer's check nor the
+placement check of sign-off reads it and such a cell shorts the supplies. They are then fixed and marked
 dont_touch, so that no later step sizes, moves or removes them, and the
 groups in the fence join the header loop's group. On run 23's placed layout
 this gives 41 groups, 21 of them in the fence, of 533 cells and 57.4 um2,

@@ -1,5 +1,5 @@
-Run 27: memory clock gates and power recovery, release 1.3
-==========================================================
+Runs 27 and 28: memory clock gates and power recovery, release 1.3
+==================================================================
 
 Release 1.2 (run 26) signed off both revisions at 81.9 mW (revision A) and
 82.2 mW (revision B) on the testbench's workload at TT, and the limits now
@@ -377,8 +377,8 @@ doc/pin_order_me.csv (267 ``me_`` pins on the south edge), both equal to
 the committed files. Views and pin orders of revision B were not rebuilt
 from run 27, and ``make release`` was not run on its build.
 
-Open
-~~~~
+Open after run 27
+~~~~~~~~~~~~~~~~~
 
 Release 1.3 is not made. Still to do: one clean ``make signoff`` of the
 commit with the spare-placement fix, which moves the placement of one
@@ -393,3 +393,101 @@ downsizing and a shallower tree. Queue 0's gate could save 1.2 mW more on
 an exact enable that its read request cannot give in time. The clock slew
 (57.8 ps against 60) and the port-register skew (55.1 ps against 58.8) are
 now the thinnest margins of the tree.
+
+Run 28: the spare fix, and two misses
+-------------------------------------
+
+Run 28 is one ``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` in a
+clean clone of commit 7a3fbe5 (the spare-placement fix of commit de87911 and
+run 27's record), with the locked limits beside it and nothing copied in.
+It started at 03:30 and reached the final layout at 06:10:
+
+.. code-block:: text
+
+   FLW-0306 1 spare groups put back at their points: spare39
+   FLW-0305 42 spare groups (21 in the fence), 546 cells, 58.8 um2
+   FLW-0409 11 clock gate copies for groups of registers
+   FLW-0502 cts: worst clock slew 54.7 ps at regs.control_gate.gate/CLK; 1992 hold buffers
+   FLW-0501 global_route: setup WNS -148.6 ps, TNS -5211.4 ps; hold WNS 0.9 ps
+   FLW-0501 global_route_repaired: setup WNS -52.8 ps, TNS -194.6 ps; hold WNS 10.1 ps
+   FLW-0501 global_routed: setup WNS 2.0 ps, TNS 0.0 ps; hold WNS 10.1 ps
+   FLW-0501 routed: setup WNS -29.5 ps, TNS -68.5 ps; hold WNS 0.9 ps
+   FLW-0601 318 nets rerouted after repair
+   FLW-0602 0 router markers after the ECO's routing
+   FLW-0501 final: setup WNS 14.9 ps, TNS 0.0 ps; hold WNS 3.0 ps, TNS 0.0 ps
+   SIGNOFF FAIL cp_parser (not signed off): 23 passed; failed: grid, routing, ir, lvs, clocks
+   grid     fail connected/VSS: 9 pins and shapes are cut off: spare39_oa0/VSS, spare39_and/VSS, ...
+   routing  fail shorts: 1 shorts: VDD to VSS on M1 at 84.672 85.320 um
+   lvs      fail opens: 2 of 48204 nets open: VSS (spare39_or/VSS on M1 at 85.698 85.590 um ...), VDD (...)
+   ir       error drop/VDD: VDD is not in one piece; see the check grid
+   clocks   fail slew/func/TT: 62.289 ps (at most 60), fetcher.tracker[1].line_address[1]$_SDFFE_PN0P_/CLK; 1 of 5645 pins over
+   goals    power_mw 59.198 (at most 70)
+   SCAN-SHIFT PASS
+   mode func, corner slow: worst clock slew 68.6 ps at fetcher.tracker[1].line_address[1]$_SDFFE_PN0P_/CLK, 1 of 7489 pins over the limit
+   CLOCK-SLEW FAIL
+   floorplan check: 0 failures
+   FOUR-STATE PASS: no unknown control output in 600 clk cycles after reset
+
+The other 23 checks passed, among them placement, slack, electrical,
+power (59.2 mW), DRC, equivalence and the gate-level runs. Setup read
++14.9 ps at SS and hold +10.0 ps at FF, the port-register skew 54.6 ps
+(limit 58.8), the cells 46,856 and the cell area 6,377 um2 (58.4%). The
+routed layout read -29.5 ps before the ECO stage, 31.5 ps below the +2.0 ps
+of the written global route (run 27: 12.8 ps), and the ECO stage rerouted
+318 nets to 0 markers at its first attempt. Revision B's bench passed on its
+patched RTL; its build was then stopped by hand at the ECO stage, since
+revision A had failed. ``make views`` on the final layout passed its 19
+read-back checks and ``make pin-order`` gave the committed files, but
+neither counts for a release while sign-off fails. runs/signoff.csv keeps
+run 27's figures.
+
+.. image:: r13_run28.png
+   :alt: final layout of revision A in run 28, spare groups ringed in white
+
+The picture is run 28's final layout of revision A (flow/picture.tcl,
+halved), spare groups ringed in white; spare39 is the group outside the
+fence at (84.8, 85.1) um, just left of the fence's upper left corner.
+
+Spare cells against their rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit de87911 puts a group that the legalizer spread beyond the reach back
+at its planned rows, fixed, and legalizes the logic around it. It set the
+cells' places but not their orientation: the first legalization had moved
+six of spare39's thirteen cells to rows of the other orientation, and put
+back they kept it (three MX cells on an R0 row at y = 85.32 um, three R0
+cells on an MX row at y = 85.05 um), so their VDD and VSS pins lay on the
+row's opposite rails. That shorts VDD to VSS on M1 and leaves both supplies
+in more than one piece. The place of the group was right, so the layout
+check passed, and neither the legalizer's own check (``check_placement``,
+run on the placed layout afterwards) nor sign-off's placement check reads a
+cell's orientation against its row; the early sign-off and the floorplan
+check of the earlier trial could not see it.
+
+Commit 1c0f58a gives each cell put back its row's orientation, and the
+spare placement now stops with FLW-0308 when any spare cell lies against
+its row's orientation. Read on run 28's placed layout that check fails
+with the six cells named; on run 27's it passes with all 546.
+
+A register far from its leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock-slew miss is at ``fetcher.tracker[1].line_address[1]``, which
+the tree builder put on a leaf of tracker 1's fifth gate copy whose driver
+stands 50.4 um away at (80.0, 87.2) um, while another leaf of the same copy
+and depth is 4.3 um from it. The placement estimate kept that net under the
+repair target of 42 ps, so the tree stage did not touch it; routed, it read
+68.6 ps at SS, 62.3 ps at TT and 59.6 ps at FF. Run 27 had the same
+register on the same leaf (its placement there is identical) and read under
+57.8 ps, so the routed wire decides between a pass and a miss. On run 28's
+tree stage, 5,159 of the 5,637 registers stand within 10 um of their leaf
+driver, 45 beyond 20 um and 5 beyond 30 um.
+
+Commit 2141b7c moves a register that lies more than 20 um from its leaf
+driver to a leaf of the same gate (or clock port) and depth that is under
+half as far, after the tree's slew repair and before its balance. Applied
+to run 28's tree stage it moves 15 registers (the farthest from 50.4 um,
+to 4.3 um), and none stays over 20 um with a nearer leaf. Three stay
+beyond 30 um with no nearer leaf of their depth, among them
+``queue[0].prefetch.filled_at_release`` (44.8 um), run 27's worst clock
+slew pin at 57.8 ps.

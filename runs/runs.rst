@@ -317,3 +317,14 @@ DRC counts stay empty until routing is reached.
      - router 0; signoff drc passes
      - 6,391 of cells in sign-off (58.4%), 58.8 of them spares
      - r13_power.rst
+   * - 28
+     - 7a3fbe5
+     - 3
+     - as run 27 with spare group spare39 put back at its planned rows: revision A SIGNOFF FAIL (23 passed; grid, routing, LVS and IR failed on spare39's cells, left in the orientation of the rows the legalizer had moved them to, and clocks on 62.3 ps of clock slew at TT at one register 50.4 um from its leaf driver) at 59.2 mW; revision B stopped by hand at its ECO stage
+     - +14.9 final (-29.5 routed, +2.0 at global route as written)
+     - 0
+     - +10.0
+     - 0
+     - router 0; signoff drc passes
+     - 6,377 of cells in sign-off (58.4%), 58.8 of them spares
+     - r13_power.rst

@@ -17,18 +17,27 @@ is one clean ``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` of the
 memory clock gates, with the locked limits and testbench beside it. It
 gave SIGNOFF PASS for ``cp_parser`` (28 checks passed) at 59.2 mW against
 the new bound of 70 mW (run 26: 81.9 mW), with setup +11.1 ps at SS and hold
-+10.0 ps at FF (run 26: +3.8 and +2.4 ps). Scan shift, clock slew (worst
-57.8 ps at SS) and four-state passed on revision A, but the layout check
-failed on one spare cell, ``spare39_flop``, which the legalizer left 5.1 um
-from its group's point against 5 um, so ``make signoff`` did not exit 0.
-Revision B, the metal-only change on run 27's spares, gave SIGNOFF PASS
-for ``cp_parser_eco`` (28 passed, 0 cells added or moved, frozen with the
-base layers passing, 59.1 mW), with its count, scan shift and clock slew
-passing. The spare placement now puts such a group back at its
-points and lets the logic around it move (commit de87911); that fix
-has been run through placement and the floorplan check only, and the next
-step is one clean ``make signoff`` of the current commit and ``make
-release`` on its build. ``make release`` was not run on run 27's build.
++10.0 ps at FF (run 26: +3.8 and +2.4 ps), and SIGNOFF PASS for
+``cp_parser_eco``, the metal-only revision B (28 passed, 0 cells added or
+moved, 59.1 mW); but the layout check failed on one spare cell,
+``spare39_flop``, 5.1 um from its group's point against 5 um, so ``make
+signoff`` did not exit 0.
+
+Run 28 (commit 7a3fbe5, the same record) repeated the clean run with that
+group put back at its planned rows. It ended SIGNOFF FAIL for ``cp_parser``
+(23 passed) on two causes: six of spare39's cells kept the orientation of
+the rows the legalizer had first moved them to, so their supply pins sat on
+the opposite rails (grid, routing, LVS and IR failed), and one register 50.4
+um from its leaf driver read 62.3 ps of clock slew at TT against 60 ps (68.6
+ps at SS in ``make clock-slew``). Power was 59.2 mW, setup +14.9 ps at SS
+and hold +10.0 ps at FF; scan shift, the layout check and four-state
+passed. Revision B's build was stopped by hand. Commit 1c0f58a gives each
+spare cell put back its row's orientation and stops the spare placement when
+any spare cell lies against its row; commit 2141b7c moves a register more than
+20 um from its leaf driver to a leaf of the same gate and depth that is under
+half as far. Neither has been through a full run yet; the next step is one
+clean ``make signoff`` of the current commit and ``make release`` on its
+build.
 
 Run 27 against run 26:
 
