@@ -328,8 +328,10 @@ proc place_spares {} {
       foreach cell $spares {
         lassign [dict get $planned $cell] owner px py
         if {$owner eq $name} {
-          $cell setLocation $px $py
+          # the orientation first: setOrient keeps the origin, so a flip
+          # after setLocation moves the cell down a row
           $cell setOrient [row_orient $block $py]
+          $cell setLocation $px $py
         }
       }
       foreach inst $locked {
