@@ -467,7 +467,11 @@ check of the earlier trial could not see it.
 Commit 1c0f58a gives each cell put back its row's orientation, and the
 spare placement now stops with FLW-0308 when any spare cell lies against
 its row's orientation. Read on run 28's placed layout that check fails
-with the six cells named; on run 27's it passes with all 546.
+with the six cells named; on run 27's it passes with all 546. In the first
+trial placement of the fix the check stopped the flow again on six of
+spare39's cells: ``setOrient`` keeps a cell's origin, so a flip set after
+``setLocation`` moved each flipped cell one row down, onto a row of the
+other orientation. Commit ad60b77 sets the orientation first.
 
 A register far from its leaf
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

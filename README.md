@@ -31,9 +31,9 @@ the opposite rails (grid, routing, LVS and IR failed), and one register 50.4
 um from its leaf driver read 62.3 ps of clock slew at TT against 60 ps (68.6
 ps at SS in ``make clock-slew``). Power was 59.2 mW, setup +14.9 ps at SS
 and hold +10.0 ps at FF; scan shift, the layout check and four-state
-passed. Revision B's build was stopped by hand. Commit 1c0f58a gives each
-spare cell put back its row's orientation and stops the spare placement when
-any spare cell lies against its row; commit 2141b7c moves a register more than
+passed. Revision B's build was stopped by hand. Commits 1c0f58a and ad60b77
+give each spare cell put back its row's orientation and stop the spare
+placement when any spare cell lies against its row; commit 2141b7c moves a register more than
 20 um from its leaf driver to a leaf of the same gate and depth that is under
 half as far. Neither has been through a full run yet; the next step is one
 clean ``make signoff`` of the current commit and ``make release`` on its
