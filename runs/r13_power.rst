@@ -495,3 +495,87 @@ to 4.3 um), and none stays over 20 um with a nearer leaf. Three stay
 beyond 30 um with no nearer leaf of their depth, among them
 ``queue[0].prefetch.filled_at_release`` (44.8 um), run 27's worst clock
 slew pin at 57.8 ps.
+
+Run 29: the two fixes, revision A
+---------------------------------
+
+Run 29 builds revision A of commit ad60b77 in a clean clone
+(``make build/flow/final.gds FLOW_THREADS=12``) and runs sign-off of
+``cp_parser`` on it, to see the two fixes through the flow before a full
+``make signoff``. No lock stood beside this clone, so the lock check was
+not applicable and the committed copy of the limits was judged. It started
+at 06:42:
+
+.. code-block:: text
+
+   FLW-0306 1 spare groups put back at their points: spare39
+   FLW-0305 42 spare groups (21 in the fence), 546 cells, 58.8 um2
+   FLW-0501 place: setup WNS -7.3 ps, TNS -15.1 ps; hold WNS -3.7 ps
+   FLW-0409 11 clock gate copies for groups of registers
+   FLW-0413 15 registers moved to a nearer leaf of their tree, the farthest from 50.4 um
+   FLW-0501 cts: setup WNS 4.5 ps, TNS 0.0 ps; hold WNS 6.0 ps
+   FLW-0502 cts: worst clock slew 54.7 ps at regs.control_gate.gate/CLK; 1996 hold buffers
+   FLW-0501 global_route: setup WNS -110.5 ps, TNS -3342.6 ps; hold WNS 4.6 ps
+   FLW-0501 global_route_repaired: setup WNS -11.1 ps, TNS -32.3 ps; hold WNS 10.1 ps
+   FLW-0501 global_routed: setup WNS 0.6 ps, TNS 0.0 ps; hold WNS 10.1 ps
+   FLW-0501 routed: setup WNS 3.2 ps, TNS 0.0 ps; hold WNS 0.0 ps, TNS 0.0 ps
+   FLW-0608 0 nets over the slew limit on extracted parasitics after slew repair; 0 halfway buffers
+   FLW-0601 494 nets rerouted after repair
+   FLW-0602 0 router markers after the ECO's routing
+   FLW-0501 eco_routed: setup WNS 0.1 ps, TNS 0.0 ps; hold WNS 8.9 ps
+   FLW-0701 setup: 1 cells from LVT to SLVT
+   FLW-0501 final: setup WNS 7.4 ps, TNS 0.0 ps; hold WNS 8.9 ps, TNS 0.0 ps
+   mode func, corner slow: worst clock slew 58.1 ps at queue[0].prefetch.filled_at_release$_SDFF_PP0_/CLK, 0 of 7489 pins over the limit
+   mode func, corner typical: worst clock slew 51.8 ps at queue[0].prefetch.filled_at_release$_SDFF_PP0_/CLK, 0 of 7489 pins over the limit
+   mode func, corner fast: worst clock slew 49.4 ps at queue[0].prefetch.filled_at_release$_SDFF_PP0_/CLK, 0 of 7489 pins over the limit
+   CLOCK-SLEW PASS
+
+The placement is run 28's but for spare39, whose cells now lie on their
+planned rows in the rows' orientation: read on the placed layout, all
+48,713 row cells have their row's orientation (run 28: six do not). The
+tree stage moved the same 15 registers as on run 28's tree; on the tree
+stage's layout no register stays more than 20 um from its leaf driver
+with a leaf of its tree and depth under half as far, and three stay beyond
+30 um with none (``queue[0].prefetch.filled_at_release`` at 44.8 um,
+``reg_splitter.read_select[3]`` at 35.7 um and
+``fetcher.tracker[1].drop_count[5]`` at 30.0 um). Setup after the tree
+reads +4.5 ps (run 28: +6.0 ps) with 1,996 hold buffers (1,992).
+
+The routed layout read +3.2 ps before the ECO stage, 2.6 ps above the +0.6
+ps of the written global route (run 27: 12.8 ps below, run 28: 31.5 ps
+below).
+
+``make clock-slew`` passed on the final layout in both modes: the worst
+clock pin is again ``queue[0].prefetch.filled_at_release`` (58.1 ps at SS,
+run 27: 57.8 ps), which hangs 44.8 um from a driver above the leaves with
+no leaf of its depth nearer; ``fetcher.tracker[1].line_address[1]`` is no
+longer among the pins near the limit. That pin's 1.9 ps is the thinnest
+clock margin, and it is left as it is until a full run of these fixes has
+passed.
+
+Sign-off of ``cp_parser`` on run 29's final layout, started at 08:44:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS cp_parser: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   goals power_mw 59.191 (at most 70)
+   setup/func/SS +7.4 ps, regs.address[10]$_DFFE_PP_/QN to reg_splitter.bank[4].memory.macro/ce_in
+   hold/func/FF +8.9 ps, header_loop.stage_data[151]$_DFF_P_/QN to header_loop.slot[2].data[250]$_DFF_P_/SI
+   clocks port_skew/func/SS/clk 55.7 ps (at most 58.8), header_loop.stage_data[169]$_DFF_P_/CLK
+   clocks slew/func/TT 51.8 ps (at most 60), queue[0].prefetch.filled_at_release$_SDFF_PP0_/CLK
+   ir drop/VDD 1.35%, drop/VSS 1.26%
+
+Both misses of run 28 are gone, and the record check passed against run
+27's figures in runs/signoff.csv: 59.2 mW, 46,977 cells, 6,390 um2 of cells
+(58.4%). Setup fell from
++11.1 ps (run 27) to +7.4 ps at SS, on a memory enable, and hold from
++10.0 to +8.9 ps at FF. Revision B, the project scripts other than the
+clock slew, ``make release``, the views and the pin orders were not run on
+run 29; release 1.3 still needs one clean ``make signoff`` of the commit,
+which builds everything again from the start.

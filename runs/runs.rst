@@ -328,3 +328,14 @@ DRC counts stay empty until routing is reached.
      - router 0; signoff drc passes
      - 6,377 of cells in sign-off (58.4%), 58.8 of them spares
      - r13_power.rst
+   * - 29
+     - ad60b77
+     - 3
+     - as run 28 with spare39's cells in their rows' orientation and 15 registers moved to a nearer leaf of their tree; revision A alone, flow and sign-off: SIGNOFF PASS (28 passed, lock not applicable in the clone) at 59.2 mW, clock slew worst 58.1 ps at SS
+     - +7.4 final (+3.2 routed, +0.6 at global route as written)
+     - 0
+     - +8.9
+     - 0
+     - router 0; signoff drc passes
+     - 6,390 of cells in sign-off (58.4%), 58.8 of them spares
+     - r13_power.rst

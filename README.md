@@ -35,9 +35,14 @@ passed. Revision B's build was stopped by hand. Commits 1c0f58a and ad60b77
 give each spare cell put back its row's orientation and stop the spare
 placement when any spare cell lies against its row; commit 2141b7c moves a register more than
 20 um from its leaf driver to a leaf of the same gate and depth that is under
-half as far. Neither has been through a full run yet; the next step is one
-clean ``make signoff`` of the current commit and ``make release`` on its
-build.
+half as far. Run 29 built revision A of commit ad60b77 with both fixes in a
+clean clone and ran its sign-off: SIGNOFF PASS for ``cp_parser`` (28
+passed; the lock check was not applicable there) at 59.2 mW, setup +7.4 ps
+at SS, hold +8.9 ps at FF, clock slew worst 58.1 ps at SS (``make
+clock-slew`` passed) and port-register skew 55.7 ps. Revision B, ``make
+release``, views and pin orders were not run on it. The next step is one
+clean ``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` of the
+current commit and ``make release`` on its build.
 
 Run 27 against run 26:
 
