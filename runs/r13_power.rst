@@ -575,7 +575,8 @@ Both misses of run 28 are gone, and the record check passed against run
 27's figures in runs/signoff.csv: 59.2 mW, 46,977 cells, 6,390 um2 of cells
 (58.4%). Setup fell from
 +11.1 ps (run 27) to +7.4 ps at SS, on a memory enable, and hold from
-+10.0 to +8.9 ps at FF. Revision B, the project scripts other than the
-clock slew, ``make release``, the views and the pin orders were not run on
-run 29; release 1.3 still needs one clean ``make signoff`` of the commit,
++10.0 to +8.9 ps at FF. ``make check-layout`` (0 failures) and ``make
+scan-shift`` also passed on run 29's final layout. Revision B, the
+four-state run, ``make release``, the views and the pin orders were not
+run on run 29; release 1.3 still needs one clean ``make signoff`` of the commit,
 which builds everything again from the start.

@@ -39,7 +39,8 @@ half as far. Run 29 built revision A of commit ad60b77 with both fixes in a
 clean clone and ran its sign-off: SIGNOFF PASS for ``cp_parser`` (28
 passed; the lock check was not applicable there) at 59.2 mW, setup +7.4 ps
 at SS, hold +8.9 ps at FF, clock slew worst 58.1 ps at SS (``make
-clock-slew`` passed) and port-register skew 55.7 ps. Revision B, ``make
+clock-slew`` passed) and port-register skew 55.7 ps; the layout check and
+scan shift passed on it too. Revision B, ``make
 release``, views and pin orders were not run on it. The next step is one
 clean ``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` of the
 current commit and ``make release`` on its build.
