@@ -1,5 +1,5 @@
-Runs 27 and 28: memory clock gates and power recovery, release 1.3
-==================================================================
+Runs 27 to 30: memory clock gates and power recovery, release 1.3
+=================================================================
 
 Release 1.2 (run 26) signed off both revisions at 81.9 mW (revision A) and
 82.2 mW (revision B) on the testbench's workload at TT, and the limits now
@@ -178,7 +178,7 @@ incremental reroute brings -40.3 ps to +2.0 ps. The ECO stage then had 631
 nets to reroute (run 26: 298) and routed them to 0 markers at its first
 attempt, and the last round changed one cell.
 
-.. image:: r13_final.png
+.. image:: r13_run27.png
    :alt: final layout of revision A in run 27, spare groups ringed in white
 
 The picture is run 27's final layout of revision A (flow/picture.tcl,
@@ -580,3 +580,257 @@ scan-shift`` also passed on run 29's final layout. Revision B, the
 four-state run, ``make release``, the views and the pin orders were not
 run on run 29; release 1.3 still needs one clean ``make signoff`` of the commit,
 which builds everything again from the start.
+
+Run 30: release 1.3
+-------------------
+
+Run 30 is one ``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` in a
+clean clone of commit a6e1486 (the code of commit ad60b77 and the records of
+runs 28 and 29), with the locked limits and testbench beside it, an empty
+home folder and nothing copied in. It started at 09:34 and wrote revision A's
+final layout at 11:59:
+
+.. code-block:: text
+
+   FLW-0306 1 spare groups put back at their points: spare39
+   FLW-0305 42 spare groups (21 in the fence), 546 cells, 58.8 um2
+   FLW-0501 place: setup WNS -7.3 ps, TNS -15.1 ps; hold WNS -3.7 ps
+   FLW-0409 11 clock gate copies for groups of registers
+   FLW-0401 12 memory clock gates and 12 memory leaf drivers beside 437 register leaves
+   FLW-0413 15 registers moved to a nearer leaf of their tree, the farthest from 50.4 um
+   FLW-0501 cts: setup WNS 4.5 ps, TNS 0.0 ps; hold WNS 6.0 ps
+   FLW-0502 cts: worst clock slew 54.7 ps at regs.control_gate.gate/CLK; 1996 hold buffers
+   FLW-0501 global_route: setup WNS -110.5 ps, TNS -3342.6 ps; hold WNS 4.6 ps
+   FLW-0501 global_route_repaired: setup WNS -11.1 ps, TNS -32.3 ps; hold WNS 10.1 ps
+   FLW-0501 global_routed: setup WNS 0.6 ps, TNS 0.0 ps; hold WNS 10.1 ps
+   FLW-0501 routed: setup WNS 3.2 ps, TNS 0.0 ps; hold WNS 0.0 ps, TNS 0.0 ps
+   FLW-0608 0 nets over the slew limit on extracted parasitics after slew repair; 0 halfway buffers
+   FLW-0601 494 nets rerouted after repair
+   FLW-0602 0 router markers after the ECO's routing
+   FLW-0501 eco_routed: setup WNS 0.1 ps, TNS 0.0 ps; hold WNS 8.9 ps
+   FLW-0701 setup: 1 cells from LVT to SLVT
+   FLW-0501 final: setup WNS 7.4 ps, TNS 0.0 ps; hold WNS 8.9 ps, TNS 0.0 ps
+   SIGNOFF PASS cp_parser: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   goals power_mw 59.191 (at most 70)
+   SCAN-SHIFT PASS
+   mode func, corner slow: worst clock slew 58.1 ps at queue[0].prefetch.filled_at_release$_SDFF_PP0_/CLK, 0 of 7489 pins over the limit
+   CLOCK-SLEW PASS
+   floorplan check: 0 failures
+   FOUR-STATE PASS: no unknown control output in 600 clk cycles after reset
+
+Every stage of revision A repeated run 29's figures, as the same flow at the
+same thread count should. Sign-off of ``cp_parser`` passed 28 checks, the
+lock check among them (with the locked testbench); its record check is not
+applicable in a ``--record`` run, which writes runs/signoff.csv instead.
+The layout check passed every item (42 spare groups, every cell within 31.3
+um of a group and every fenced cell within 13.3 um, SLVT 1,092 of 46,977
+cells, 5,637 scan flops in 9 chains), and scan shift passed all 9 chains.
+
+.. image:: r13_final.png
+   :alt: final layout of revision A in run 30, release 1.3, spare groups ringed in white
+
+The picture is run 30's final layout of revision A (flow/picture.tcl,
+halved), spare groups ringed in white.
+
+Power of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_breakdown.py`` on run 30's sign-off output, beside run 26's:
+
+============================ ============ ============
+group                        run 26 (mW)  run 30 (mW)
+============================ ============ ============
+memories, fixed figure       42.00        42.00
+memories, clock pins         27.45        4.82
+memories, data pins          0.21         0.21
+memories, leakage            1.55         1.55
+combinational logic          3.92         3.97
+registers                    3.45         3.47
+clock tree and gates         3.12         3.06
+hold buffers                 0.16         0.12
+total (``power_mw``)         81.86        59.19
+============================ ============ ============
+
+Each memory's clock ran in the same number of cycles as in run 27 (from
+9,935 for queue 0 to 456 for queue 2, and within 1.2% of the accesses for
+the banks), with the same clock-pin power, so the by-memory table, the
+expected and the measured savings of run 27 above stand for run 30 too:
+22.63 mW off the memories' clock pins, against 12.9 to 25.6 mW expected.
+
+Timing and the clock-gating checks of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst paths of revision A per mode and corner, from the sign-off's slack
+check:
+
+====== ====== ======= ========== ===============================================================================
+mode   corner check   slack      path
+====== ====== ======= ========== ===============================================================================
+func   SS     setup   +7.4 ps    ``regs.address[10]`` to ``reg_splitter.bank[4].memory.macro/ce_in``
+func   SS     hold    +27.9 ps   ``header_loop.remaining[1]`` to ``header_loop.remaining[2]/SI``
+func   TT     setup   +206.2 ps  ``rb_credit[1]`` to ``reg_splitter.credit_returned[1]/D``
+func   TT     hold    +15.7 ps   as at SS
+func   FF     setup   +246.2 ps  as at TT
+func   FF     hold    +8.9 ps    ``header_loop.stage_data[151]`` to ``header_loop.slot[2].data[250]/SI``
+shift  SS     setup   +949.9 ps  ``regs.xerr`` to ``ahb_slave.hreadyout/D``
+shift  SS     hold    +27.9 ps   as in func
+shift  TT     setup   +1,022.1   as at SS
+shift  TT     hold    +15.7 ps   as in func
+shift  FF     setup   +1,059.7   as at SS
+shift  FF     hold    +8.9 ps    as in func
+====== ====== ======= ========== ===============================================================================
+
+The worst setup path at SS ends on a memory's own enable, not on a gate.
+The clock-gating checks of all 39 clock gates, read on the sign-off's final
+layout and extraction with its functional SDC: the worst enable has +17.6
+ps of setup at SS (``fetcher.tracker[2].tracker_gate.gate_split5``, the
+copy that was worst in run 27 too) and +63.8 ps of hold at FF
+(``reg_splitter.bank[0].memory.clock_gate.gate``). The twelve memory gates'
+enables have 190.1 ps (queue 5) to 433.7 ps (bank 5) of setup at SS and
+63.8 ps (bank 0) to 125.9 ps (queue 1) of hold at FF. Each memory's clock
+arrives 62.8 to 68.3 ps after its gate's clock pin at SS, between 353.9 and
+416.7 ps, against a mean of 378.2 ps for the registers. The memories' own
+``ce_in`` keep 7.4 ps (bank 4) or more of setup at SS and 49.0 ps or more
+of hold at FF.
+
+Release 1.3 against run 26
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From sign-off unless a stage is named:
+
+==================================== ================= =================
+figure                               run 26 (1.2)      run 30 (1.3)
+==================================== ================= =================
+power at TT, revision A              81.9 mW           59.2 mW
+power at TT, revision B              82.2 mW           59.1 mW
+memories' clock pins                 27.45 mW          4.82 mW
+logic (registers, tree, logic,       10.65 mW          10.62 mW
+hold buffers)
+cells                                46,971            46,977
+spare cells, area                    533, 57.4 um2     546, 58.8 um2
+cell area                            6,357 um2         6,390 um2
+utilization                          58.3%             58.4%
+setup at SS                          +3.8 ps           +7.4 ps
+hold at FF                           +2.4 ps           +8.9 ps
+hold buffers (tree, global route,    2,273, 111, 37    1,996, 29, 210
+ECO), in sign-off                    2,421             2,235
+global route setup, as written       -49.7 ps          +0.6 ps
+(reported)                           (+5.2 ps)
+routed setup before the ECO stage    -102.9 ps         +3.2 ps
+nets rerouted in the ECO stage       298               494
+wire length                          595,477 um        599,833 um
+vias                                 580,940           590,550
+clock slew, worst at SS, TT, FF      51.9, 41.8,       58.1, 51.8,
+                                     40.7 ps           49.4 ps
+port-register skew at SS             47.3 ps           55.7 ps
+mean insertion at SS                 374.0 ps          378.2 ps
+gate copies                          6                 11
+SLVT cells                           1,014 (2.2%)      1,092 (2.3%)
+IR drop, VDD and VSS                 2.11%, 1.99%      1.35%, 1.26%
+revision B: cells added, moved,      0, 0, 0, 0;       0, 0, 0, 0; 7
+removed, resized; spares used        7
+revision B: header loop's offset     +61.4 ps          +86.8 ps
+loop at SS (flow extraction)
+==================================== ================= =================
+
+The routed layout now reads 2.6 ps above the global route as written,
+where run 26's read 53.2 ps below it (and 108.1 ps below the figure that
+run 26 reported), so the gap that run 26 left is closed at its cause, the
+global route's estimate. Setup rose from +3.8 to +7.4 ps at SS and hold
+from +2.4 to +8.9 ps at FF. The clock slew (58.1 ps against 60, at
+``queue[0].prefetch.filled_at_release``, 44.8 um from its driver with no
+leaf of its depth nearer) and the port-register skew (55.7 ps against 58.8,
+at ``header_loop.stage_data[169]``) are the thinnest margins of the
+release.
+
+Revision B of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same ``make signoff`` built revision B as the metal-only change on run
+30's spares and ended at 13:37:
+
+.. code-block:: text
+
+   FLW-0721 revision B: 0 cells added, 0 removed, 0 resized, 0 moved, 7 spares used
+   FLW-0720 0 router markers after routing the revision B nets (1 routing attempts)
+   FLW-0741 19 nets routed again, on layers (shapes): M1 (152) M2 (692) M3 (753) M4 (368)
+            M5 (158) M6 (53) M7 (9) V1 (152) V2 (323) V3 (169) V4 (75) V5 (29) V6 (6)
+   FLW-0742 FILL_EN fan-out, hold at the fast corner: slack 36.1 ps
+   FLW-0742 bit 8 read-back, setup at the slow corner: slack 429.9 ps
+   FLW-0743 header loop offset, setup at the slow corner: slack 86.8 ps
+   cells added 0, removed 0, resized 0, moved 0
+   nets rerouted 29, clock nets among them 2: clknet_leaf_13_regs.control_clock, clknet_level_70
+   ECO-COUNT PASS
+   SCAN-SHIFT PASS
+   mode func, corner slow: worst clock slew 58.1 ps at queue[0].prefetch.filled_at_release$_SDFF_PP0_/CLK, 0 of 7490 pins over the limit
+   CLOCK-SLEW PASS
+   SIGNOFF PASS cp_parser_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+``make`` ended without an error line; its exit status was not captured,
+but any failing check makes it end with one, as in run 27, and every check
+of the recipe printed its pass above.
+Revision B's sign-off passed at 59.1 mW, with setup +7.4 ps at SS and hold
++8.9 ps at FF on revision A's worst paths, its frozen check with 0 changes
+on every entry (base layers, clock tree, pins, pin order, outline, V7, M8,
+V8 and M9), equivalence with the resynthesized revision B RTL (451 of 451
+outputs, 5,658 of 5,658 registers, 1,860 of 1,860 memory inputs) and IR
+drop 1.37% on VDD and 1.27% on VSS. The new paths keep +429.9 ps of setup
+or more at SS and +36.1 ps of hold or more at FF, and the header loop's
+offset loop +86.8 ps at SS on the flow's extraction. The ECO rewired 25
+cells (7 spares, 8 enable-pin cells, 8 tie cells, the read-back load and a
+chain neighbour); the router changed the wires of one clock
+tree net beside the new sink's leaf (``clknet_level_70``), whose
+connections the frozen clock-tree check found unchanged, as in run 27.
+Detailed routing of the 19 nets took 21 minutes at 12 threads.
+
+The layout check (``make check-layout``) and the four-state simulation
+are not part of ``make signoff`` for revision B. The four-state simulation
+was run once on revision B's patched sources, from a copy of them with the
+project's scripts and tests, and passed (600 cycles). The layout check was
+not run on revision B's layout: ``make check-layout
+FLOW_OUT=build/revision_b/flow`` does not read the ECO's final layout but
+starts the stage rules of revision A in that folder, since the folder holds
+no synthesis or placement of its own; that attempt was stopped at the tree
+stage, and its stray files in the folder were not read by any later step.
+Revision B's cells and places equal revision A's (frozen base layers, 0
+changes), so the layout check's placement items carry over; its spare and
+scan-chain items on revision B were not run.
+
+Release, views and pin orders
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the same clone and build:
+
+.. code-block:: text
+
+   make release-a:  SIGNOFF PASS cp_parser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   make release-b:  SIGNOFF PASS cp_parser_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Both record checks passed (23 of 23 items) against the figures that run 30
+wrote into runs/signoff.csv, which is committed from the clone.
+``make views`` on each revision's final layout wrote the GDS, LEF, netlist,
+SPEF, SDC per mode and Liberty at SS, TT and FF (one corner a session), and
+all 19 read-back checks passed on each. ``make pin-order`` on each wrote
+doc/pin_order_rb.csv (100 ``rb_`` pins on the east edge) and
+doc/pin_order_me.csv (267 ``me_`` pins on the south edge), and the clone's
+files stayed equal to the committed ones after both.
+
+Open after release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The clock slew at ``queue[0].prefetch.filled_at_release`` (58.1 ps at SS
+  against 60) and the port-register skew (55.7 ps against 58.8) are the
+  thinnest margins; the register hangs 44.8 um from a driver above the
+  leaves, with no leaf of its depth nearer.
+* Setup at SS is +7.4 ps, on a memory enable (``regs.address[10]`` to
+  ``reg_splitter.bank[4].memory.macro/ce_in``).
+* Neither OpenROAD's ``check_placement`` nor sign-off's placement check
+  reads a cell's orientation against its row; the flow's own stop
+  (FLW-0308) covers the spare cells only.
+* Queue gates open on any unread line; an exact enable would save 1.2 mW
+  more on queue 0 and cannot be given in time by its read request.
+* Register clock gating, tracing the hold buffers to their cause,
+  downsizing and a shallower tree were not built (specification, Power).
+* The layout check does not run on revision B's layout (above).
+* Four mutants of the design's own bench survive, one of them in control;
+  the testbench is locked for this release.

@@ -339,3 +339,14 @@ DRC counts stay empty until routing is reached.
      - router 0; signoff drc passes
      - 6,390 of cells in sign-off (58.4%), 58.8 of them spares
      - r13_power.rst
+   * - 30
+     - a6e1486
+     - 3
+     - as run 29, one clean run of one commit to the end: revision A SIGNOFF PASS (28 passed, lock with the locked testbench) at 59.2 mW against 70, revision B metal-only on 7 spares SIGNOFF PASS (28 passed; 0 cells added or moved, 59.1 mW), every script of make signoff passing, make release SIGNOFF PASS on both (29 passed each): release 1.3
+     - +7.4 final (+3.2 routed, +0.6 at global route as written)
+     - 0
+     - +8.9
+     - 0
+     - router 0; signoff drc passes
+     - 6,390 of cells in sign-off (58.4%), 58.8 of them spares
+     - r13_power.rst
