@@ -9,7 +9,7 @@ all: check
 include flow/flow.mk
 
 # landing checks: lock, sources, bench and mutants, then the flow through placement
-check: bench place early check-floorplan
+check: bench place early check-floorplan grade-design
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
@@ -47,9 +47,10 @@ revision_b_signoff := $(abspath $(REVISION_B_DIR))/signoff
 revision_b_vars := -D revision_a=$(abspath $(REVISION_A_FLOW)) -D revision_b=$(abspath $(REVISION_B_DIR))
 
 .PHONY: revision-b revision-b-src revision-b-bench revision-b-synth revision-b-eco revision-b-finish revision-b-count \
-  revision-b-scan-shift revision-b-clock-slew revision-b-signoff
+  revision-b-scan-shift revision-b-clock-slew revision-b-check-layout revision-b-signoff
 
-revision-b: revision-b-bench revision-b-count revision-b-scan-shift revision-b-clock-slew revision-b-signoff
+revision-b: revision-b-bench revision-b-count revision-b-scan-shift revision-b-clock-slew revision-b-check-layout \
+  revision-b-signoff
 
 revision-b-src: $(revision_b_src)/design.json
 revision-b-eco: $(revision_b_flow)/eco_revision_b.odb
@@ -90,6 +91,14 @@ revision-b-scan-shift: revision-b-finish
 revision-b-clock-slew: revision-b-finish
 	$(MAKE) clock-slew FLOW_OUT=$(revision_b_flow) FINISH_FROM=eco_revision_b REVISION_A_FLOW=$(REVISION_A_FLOW)
 
+# Revision B's final layout against the floorplan, with revision A's floorplan,
+# placement, spare plan and scan exclusions, and the spares that the ECO wired
+# in counted as in use rather than as faults.
+revision-b-check-layout: revision-b-finish
+	FLOW_OUT=$(revision_b_flow) FLOORPLAN_CHECK_BASE=$(REVISION_A_FLOW) FLOORPLAN_CHECK_STAGE=final \
+	  FLOORPLAN_CHECK_SPARES_IN_USE=1 openroad -no_init -no_splash -exit -log $(revision_b_flow)/logs/check_layout.log \
+	  scripts/check_floorplan.tcl
+
 # The record check reads runs/signoff.csv from the project root, which for
 # revision B is the copy: the checkout's record goes in, and with --record the
 # copy's record, which then holds revision B's rows too, comes back.
@@ -115,3 +124,37 @@ release-b:
 	cp runs/signoff.csv $(revision_b_src)/runs/signoff.csv
 	cd $(revision_b_src) && signoff run signoff/cp_parser_eco.toml -j $(FLOW_THREADS) $(revision_b_vars) --release \
 	  --out $(revision_b_signoff)/release
+
+# 1.0 GHz grade of revision A: the same RTL, outline and pin plan in a build
+# folder of its own, with the grade's period and port budgets (func.sdc) and
+# settings (flow/grade_1ghz.mk). Its sign-off configuration reads
+# design_1ghz.json, which differs from design.json in the core clock alone.
+GRADE_DIR ?= build/grade_1ghz
+grade_flow := $(GRADE_DIR)/flow
+grade_make = $(MAKE) $(1) FLOW_OUT=$(grade_flow) SPEED_GRADE=1ghz DESIGN_JSON=design_1ghz.json
+
+.PHONY: grade-1ghz grade-1ghz-flow grade-1ghz-checks grade-1ghz-release grade-1ghz-views grade-design
+
+design_1ghz.json: design.json
+	jq --indent 2 '.clocks[0].period_ns = 1.0 | .clocks[0].target_ns = 1.0' design.json > $@
+
+grade-design:
+	jq --indent 2 '.clocks[0].period_ns = 1.0 | .clocks[0].target_ns = 1.0' design.json | diff - design_1ghz.json
+
+grade-1ghz-flow: grade-design
+	$(call grade_make,finish)
+
+grade-1ghz: grade-1ghz-flow
+	status=0; \
+	signoff run signoff/cp_parser_1ghz.toml -D flow_out=$(grade_flow) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(GRADE_DIR)/signoff/full || status=1; \
+	for check in scan-shift clock-slew check-layout four-state; do $(call grade_make,$$check) || status=1; done; \
+	exit $$status
+
+grade-1ghz-release:
+	signoff run signoff/cp_parser_1ghz.toml -D flow_out=$(grade_flow) --release -j $(FLOW_THREADS) \
+	  --out $(GRADE_DIR)/signoff/release
+
+grade-1ghz-views:
+	$(call grade_make,views)
+	$(call grade_make,pin-order)

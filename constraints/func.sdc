@@ -1,5 +1,22 @@
 # times in ps, capacitances in fF
-set core_period 1176
+
+# Speed grade: the product's 850 MHz unless SPEED_GRADE names another, as
+# make does for the 1.0 GHz grade and its sign-off configuration does. Each
+# grade sets the core period and the port budgets at the same shares of it;
+# the fabric clock and every other line below are common to both.
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne ""} {
+  set speed_grade $::env(SPEED_GRADE)
+} else {
+  set speed_grade 850mhz
+}
+set speed_grades {
+  850mhz {core_period 1176 rb_budget 765 axi_budget 530 me_budget 470}
+  1ghz   {core_period 1000 rb_budget 650 axi_budget 450 me_budget 400}
+}
+if {![dict exists $speed_grades $speed_grade]} {
+  error "func.sdc: unknown speed grade '$speed_grade' (known: [dict keys $speed_grades])"
+}
+dict with speed_grades $speed_grade {}
 set fabric_period 2500
 
 # clocks
@@ -37,21 +54,21 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # AXI4 read master
-set_input_delay {*}$core -max 530 [get_ports -filter "direction == input" axi_*]
+set_input_delay {*}$core -max $axi_budget [get_ports -filter "direction == input" axi_*]
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" axi_*]
-set_output_delay {*}$core -max 530 [get_ports -filter "direction == output" axi_*]
+set_output_delay {*}$core -max $axi_budget [get_ports -filter "direction == output" axi_*]
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" axi_*]
 
 # register bus and its credit returns
-set_input_delay {*}$core -max 765 [get_ports -filter "direction == input" rb_*]
+set_input_delay {*}$core -max $rb_budget [get_ports -filter "direction == input" rb_*]
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" rb_*]
-set_output_delay {*}$core -max 765 [get_ports -filter "direction == output" rb_*]
+set_output_delay {*}$core -max $rb_budget [get_ports -filter "direction == output" rb_*]
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" rb_*]
 
 # micro-engine port
-set_input_delay {*}$core -max 470 [get_ports -filter "direction == input" me_*]
+set_input_delay {*}$core -max $me_budget [get_ports -filter "direction == input" me_*]
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" me_*]
-set_output_delay {*}$core -max 470 [get_ports -filter "direction == output" me_*]
+set_output_delay {*}$core -max $me_budget [get_ports -filter "direction == output" me_*]
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" me_*]
 
 # AHB-Lite slave
@@ -73,16 +90,16 @@ set_output_delay {*}$fabric -max [expr {0.30 * $fabric_period}] [get_ports {scan
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 
 # test pins
-set_input_delay {*}$core -max 765 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max $rb_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # The reset pins assert asynchronously to either clock. Each is bounded by
 # one core period to its reset synchronizer and has no hold check. Their
 # input delay counts from the clock edge, not from the registers' mean
 # arrival, because the bound leaves clock latency out.
-set_input_delay -clock clk -max 765 [get_ports rst_n]
+set_input_delay -clock clk -max $rb_budget [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
-set_input_delay -clock hclk -max 765 [get_ports hresetn]
+set_input_delay -clock hclk -max $rb_budget [get_ports hresetn]
 set_input_delay -clock hclk -min 0 [get_ports hresetn]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]

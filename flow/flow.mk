@@ -273,4 +273,11 @@ pin-order:
 	@mkdir -p $(FLOW_LOGS)
 	openroad -no_init -no_splash -exit -log $(FLOW_LOGS)/pin_order.log scripts/pin_order.tcl
 
+# speed grades: func.sdc sets the period and port budgets of each, and a grade
+# other than the product's 850 MHz may change settings in its own file
+export SPEED_GRADE ?= 850mhz
+ifneq ($(SPEED_GRADE),850mhz)
+include flow/grade_$(SPEED_GRADE).mk
+endif
+
 .DEFAULT_GOAL := $(flow_default_goal)

@@ -13,6 +13,7 @@ gds = "$flow_out/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "850mhz" }
 
 [[mode]]
 name = "shift"

@@ -27,6 +27,7 @@ reason = "the spare flop that the ECO wires in holds FILL_EN of CP_CTRL bit 8, a
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "850mhz" }
 
 [[mode]]
 name = "shift"
