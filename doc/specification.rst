@@ -761,6 +761,124 @@ that the change breaks is fixed with spares and rerouting only. The
 clock-slew script runs on revision B's layout too, for the leaf that the new
 register joins.
 
+Speed grades
+------------
+
+The block is built in two speed grades from one RTL. The product runs
+``clk`` at 850 MHz (1.176 ns) in revisions A and B. The 1.0 GHz grade
+(1.000 ns) is revision A in the same outline, pin sides and pin order, so
+that it drops into the same chip floorplan for a faster part. Revision B is
+not built at 1.0 GHz. ``hclk`` stays at 400 MHz in both grades and scan
+shifts at 100 MHz.
+
+The port budgets keep their shares of the period:
+
+============================ ============ ============
+port group                   850 MHz      1.0 GHz
+============================ ============ ============
+``rb_`` in and out, outside  765 ps       650 ps
+``axi_`` in and out          530 ps       450 ps
+``me_`` in and out           470 ps       400 ps
+``ahb_`` (``hclk``)          1,250 ps     1,250 ps
+test pins and resets         765 ps       650 ps
+crossings, reset pins        1.176 ns     1.000 ns
+============================ ============ ============
+
+Both grades share one set of constraints. ``SPEED_GRADE`` selects the
+period and the budgets in the functional SDC, and the grade's flow settings
+differ from the product's only where its own settings file says so. The
+uncertainties (35 ps setup, 8 ps hold), the derates and every other limit
+are the same. Port registers must stay within 5% of the period of the mean
+arrival, 50 ps at 1.0 GHz.
+
+Gap at 1.0 GHz
+~~~~~~~~~~~~~~
+
+Release 1.3's final layout (run 30), re-timed at 1.000 ns with the grade's
+constraints and its own extracted parasitics at SS without any change to
+it, fails setup on 803 endpoints, worst -168.6 ps and TNS -44.5 ns. Hold is
+as at 850 MHz (+8.9 ps at FF), because every hold check is on one edge.
+Every port group passes: the worst ``rb_`` input is +72.3 ps, ``rb_``
+output +70.1 ps, ``axi_`` input +148.4 ps and output +141.8 ps, ``me_``
+input +169.2 ps and output +348.8 ps.
+
+The failing endpoints fall into these families, each counted at its worst
+path:
+
+========================================= ======= ======== ========
+family                                    ends    worst    TNS
+========================================= ======= ======== ========
+``regs.address`` to the banks' ``ce_in``  6       -168.6   -0.63
+predicate state to the trackers           30      -161.0   -2.48
+clock-gate enables (14 of 39 gates)       14      -158.4   -1.15
+``header_loop.loaded`` to data registers  246     -150.9   -17.10
+offset loop, window and data selects      125     -135.4   -8.06
+queue release to the trackers             8       -135.4   -0.72
+ring registers to the trackers            83      -128.6   -3.34
+``regs.address`` to the read state        6       -125.8   -0.47
+packer busy to the queues                 4       -120.1   -0.36
+AXI capture to the queue fill pointers    151     -101.3   -5.63
+header loop to the packer's data          96      -92.3    -3.08
+splitter clear to the held pairs          30      -81.3    -1.17
+stream grant to queue and stream state    4       -86.5    -0.31
+========================================= ======= ======== ========
+
+Slack is in ps and TNS in ns. The memory read paths (218 ps of access with
+the 10% derate on the typical-only model) are shadowed at their endpoints
+by worse paths. Their own worst is -43.1 ps, from queue 4's read data to
+the window slot 0 info register.
+
+Every family shows the same cause. The 850 MHz flow stopped repairing at
++7.4 ps, so these paths keep single-drive LVT gates with slews up to 235 ps
+behind fanouts of 5 to 17, long repeater chains on the control nets, and
+2.3% SLVT cells. The worst path (``regs.address[10]`` to bank 4's
+``ce_in``) is nine gates of which six are x1 with slews above 110 ps. The
+grade is therefore first built from the same RTL, with these changes in the
+flow:
+
+* synthesis maps for 850 ps instead of 1,000 ps, the same ratio to the
+  period as the product's;
+* setup repair at placement, after the tree and at global routing takes
+  every failing endpoint rather than the worst tenth, with SLVT allowed
+  where a path needs it (at most 35% of cells);
+* the tree, fence, macros and spare groups stay as in the product unless a
+  trial's paths show why one should move.
+
+An RTL change follows only where a family still fails after placement of
+that build. Candidates, each cycle-exact, are a registered copy of
+``header_loop.loaded`` for the fetcher and the tracker gates, and a
+registered bank select beside ``regs.address`` for the banks' ``ce_in``.
+
+Header loop at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The offset loop of run 30 at 1.000 ns misses by 89.2 ps (from
+``offset_select[0]`` to ``offset_select[4]``). Its stages and the budget
+that closes it:
+
+============================================ ========== ===========
+stage                                        run 30     budget
+============================================ ========== ===========
+clock uncertainty                            35.0       35.0
+launch against capture clock, after CRPR     7.2        10.0
+flop setup                                   22.6       23.0
+clock to output                              66.2       60.0
+select of the registered length              307.5      220.0
+add and compare                              231.9      220.0
+distribution to the select registers         418.9      300.0
+margin                                       -89.3      132.0
+============================================ ========== ===========
+
+Times are in ps at SS with the 5% derates applied. The select includes
+the x1 inverter that drives the one-hot select to 17 loads (100.6 ps at
+220.9 ps of slew), which sized alone is worth about 60 ps. The distribution
+is a chain of five repeaters to 34 loads (277 ps) before the final
+AND-OR, which the budget expects a buffer tree built for the shorter
+period to cut by a quarter. The
+budget leaves 132 ps for the wires that the global route adds and for
+revision B's decode, which is part of the length computed as a line enters
+the window and adds nothing to the loop.
+
 RTL freeze
 ----------
 
