@@ -4,6 +4,12 @@ source flow/spares.tcl
 set out $::env(FLOW_OUT)
 set failures 0
 
+# A metal-only ECO keeps the floorplan, placement and plans of the layout it
+# was made on, so they are read from that revision's folder.
+set base [expr {[info exists ::env(FLOORPLAN_CHECK_BASE)] ? $::env(FLOORPLAN_CHECK_BASE) : $out}]
+set spares_in_use [expr {[info exists ::env(FLOORPLAN_CHECK_SPARES_IN_USE)]
+  && [string is true -strict $::env(FLOORPLAN_CHECK_SPARES_IN_USE)]}]
+
 proc check {name condition detail} {
   if {[uplevel 1 [list expr $condition]]} {
     puts "PASS $name: $detail"
@@ -35,7 +41,7 @@ check settings {$::env(CORE_UTILIZATION) == $target_utilization && $::env(CORE_A
 
 # utilization at the floorplan
 set floorplan [odb::dbDatabase_create]
-odb::read_db $floorplan $out/floorplan.odb
+odb::read_db $floorplan $base/floorplan.odb
 set block [[$floorplan getChip] getBlock]
 set area 0.0
 foreach inst [$block getInsts] {
@@ -351,7 +357,7 @@ if {$stage eq "final"} {
 # macros where they were placed, with their halos clear of other cells
 if {$stage eq "final"} {
   set placed [odb::dbDatabase_create]
-  odb::read_db $placed $out/placed.odb
+  odb::read_db $placed $base/placed.odb
   set moved {}
   set macro_count 0
   foreach inst [[[$placed getChip] getBlock] getInsts] {
@@ -409,7 +415,7 @@ check slvt {$slvt <= $slvt_limit * $cells} [format "%d of %d cells (%.1f%%)" $sl
 
 # spare groups: each of the plan whole, fixed, tied and near its point,
 # inside the fence where its point is, and clear of the channels
-set plan [open $out/spare_groups.txt]
+set plan [open $base/spare_groups.txt]
 set groups [lmap line [split [string trim [read $plan]] "\n"] {string trim $line}]
 close $plan
 set dbu [$block getDbUnitsPerMicron]
@@ -424,6 +430,7 @@ foreach blockage [$block getBlockages] {
 set spare_faults {}
 set spare_area 0.0
 set spare_cells 0
+set in_use {}
 set centres {}
 foreach group $groups {
   lassign $group name x y in_fence
@@ -460,13 +467,26 @@ foreach group $groups {
         lappend spare_faults "${name}_$function lies in a channel"
       }
     }
+    set wiring {}
+    set open {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne $low} {
-        lappend spare_faults "${name}_$function/[[$iterm getMTerm] getName] is not tied"
+        lappend wiring "${name}_$function/[[$iterm getMTerm] getName] is not tied"
+        if {[$iterm getNet] eq "NULL"} {
+          lappend open "${name}_$function/[[$iterm getMTerm] getName] is open"
+        }
       }
       if {[$iterm isOutputSignal] && $function ne "tie" && [$iterm getNet] ne "NULL"} {
-        lappend spare_faults "${name}_$function/[[$iterm getMTerm] getName] is connected"
+        lappend wiring "${name}_$function/[[$iterm getMTerm] getName] is connected"
       }
+    }
+    # A spare that an ECO wired in is listed as in use rather than as a
+    # fault, but none of its inputs may be left open.
+    if {$spares_in_use && [llength $wiring] > 0} {
+      lappend in_use ${name}_$function
+      lappend spare_faults {*}$open
+    } else {
+      lappend spare_faults {*}$wiring
     }
   }
   if {$whole} {
@@ -517,12 +537,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   }
 }
+set in_use_note ""
+if {$spares_in_use} {
+  set in_use_note ", [llength $in_use] spare cells in use ([join $in_use {, }])"
+}
 check "spare groups" {[llength $groups] > 0 && [llength $spare_faults] == 0 && $farthest <= $::env(SPARE_PITCH) * $dbu
   && $farthest_fenced <= $::env(SPARE_FENCE_PITCH) * $dbu} \
   [format "%d groups, %d cells, %.1f um2 (%.2f%% of the cell area), every cell within %.1f um of a group and\
- every fenced cell within %.1f um of a fence group %s" \
+ every fenced cell within %.1f um of a fence group%s %s" \
   [llength $groups] $spare_cells [expr {$spare_area / $dbu / $dbu}] [expr {100 * $spare_area / $cell_area}] \
-  [micron $farthest] [micron $farthest_fenced] [join [lrange $spare_faults 0 9] {, }]]
+  [micron $farthest] [micron $farthest_fenced] $in_use_note [join [lrange $spare_faults 0 9] {, }]]
 foreach fault $spare_faults { puts "  $fault" }
 
 # scan: every plain flop swapped but the marked synchronizer stages, and the chains traced port to port
@@ -540,7 +564,7 @@ foreach inst [$block getInsts] {
   }
 }
 set excluded 0
-set file [open $out/synth_scan_exclude.txt]
+set file [open $base/synth_scan_exclude.txt]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^[^/]+/(.+)$} [string trim $line] -> name]} {
     set inst [$block findInst [odb_name $name]]
