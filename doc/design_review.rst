@@ -674,3 +674,220 @@ reworked before any layout was built from it.
      - none
      - None needed.
      - signoff power, workload activity (run 27)
+
+1.0 GHz speed grade
+-------------------
+
+The plan for the 1.0 GHz grade of revision A (specification, Speed grades)
+was reviewed before the grade's layout was built, by working concrete cases
+through it, its constraints and release 1.3's final layout (run 30). Timing
+figures come from that layout re-timed at 1.000 ns with its own extracted
+parasitics, the grade's constraints and the 5% derates, at SS unless a row
+names another corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG-1
+     - The budget table of Header loop at 1.0 GHz adds up (868 ps and a
+       margin of 132 ps), and each run 30 figure matches the re-timed path
+       from ``offset_select[0]`` to ``offset_select[4]`` (7.2, 22.6, 66.2,
+       307.5, 231.9 and 418.9 ps, -89.2 ps). The measures that the plan
+       names do not reach it. Sizing the x1 select inverter (about 60 ps)
+       leaves the select at 247.5 ps, and a quarter off the 277 ps repeater
+       chain leaves the distribution at 349.6 ps, which gives about +40 ps.
+       To meet the table, clock to output must lose 6.2 ps, the select 87.5
+       ps, the add and compare 11.9 ps and the distribution 118.9 ps, which
+       is 43% of that chain, and the chain holds an AND3x4 that a buffer
+       tree cannot remove. The table also covers only one start. The same
+       registers miss by more from ``header_loop.loaded`` (-142.6 ps),
+       ``stream_ctrl.last_grant[1]`` (-138.1 ps) and
+       ``header_loop.buffer_left[7]`` (-131.0 ps, with 19.0 ps of CRPR
+       against 42.1 ps). The path from ``loaded`` reaches the take gate
+       (``header_loop._74_``) through the stream controller's leave
+       decision in 615 ps, bypassing the select and the add, so with the
+       distribution at 300 ps it still misses by 23.7 ps. The margin is
+       kept for global-route wires and revision B's decode, but run 30's
+       figures are routed and extracted already, and revision B is not
+       built at 1.0 GHz.
+     - serious
+     - Header loop at 1.0 GHz gives a budget for each start into
+       ``offset``, ``offset_select``, ``data_offset`` and ``data_select``,
+       with the measure that meets each stage. The distribution is budgeted
+       from the take gate as a tree built for 1.0 ns with the AND3 counted.
+       ``stream_ctrl`` takes a replicated copy of ``loaded`` placed beside
+       it, and the margin is stated as room for the grade's own routing.
+     - signoff timing, func SS, grade's run (setup at the
+       ``header_loop.offset*`` and ``*_select`` registers); the placement
+       and global-route reports of the grade's trial build
+   * - SG-2
+     - No fault. The worst ``rb_`` output (``reg_splitter.rb_data1[17]``)
+       has +70.1 ps. Its flop is clocked 15.8 ps after the reference pin
+       that stands for the mean arrival, and clock to output (68.8 ps), 160
+       ps to the pin and 35 ps of uncertainty fit in the 350 ps inside. The
+       worst credit input (``rb_credit[1]`` into
+       ``reg_splitter.credit_returned[1]``) has +72.3 ps. Both count from
+       the mean arrival, so the insertion delay does not enter, and both
+       keep their margin only while the port registers stay near the mean
+       (SG-6).
+     - none
+     - None needed.
+     - signoff timing, func SS, grade's run (``rb_`` port items)
+   * - SG-3
+     - No fault at the port. The worst ``axi_`` input has +148.4 ps at its
+       capture register, and no AXI input reaches a queue memory pin
+       directly, since each beat is written from the capture registers. The
+       fill pointer family does fail (151 endpoints, worst -101.3 ps from
+       ``fetcher.capture_id[1]`` to ``queue[5].prefetch.fill_pointer[6]``),
+       on x1 gates that drive 6 to 11 loads at 114 to 176 ps of slew (an
+       INVx1 of 105.8 ps and a NOR2x1 of 91.2 ps). Sizing in the full
+       repair that the plan sets can recover this.
+     - none
+     - None needed.
+     - signoff timing, func SS, grade's run (``axi_`` port items and the
+       ``fill_pointer`` endpoints)
+   * - SG-4
+     - 14 of the 39 clock-gating checks fail at 1.0 ns. A gate's clock pin
+       is reached 120 to 150 ps before the registers' mean (258.3 ps at
+       ``header_loop.slot[0].slot_gate``, 230.1 ps at tracker 1's gate,
+       against 378.2 ps), and the ICG takes 51 to 57 ps of enable setup.
+       The copy of ``loaded`` that the plan names can reach seven of them:
+       tracker 2's gate and copies 5 and 6 (-137.1, -158.4 and -96.3 ps),
+       tracker 3's gate (-44.9 ps), copy 7 (-8.9 ps), copy 9 (-35.1 ps) and
+       the stage gate (-0.8 ps). The other seven start elsewhere. The three
+       slot gates miss by 127.4 to 137.0 ps from
+       ``header_loop.in_buffer`` through the window shift decision.
+       Tracker 1's gate and copies 3 and 4 miss by 146.2, 79.4 and 30.2 ps
+       from ``predicate.state[0]``, and the packer's output gate by 13.2 ps
+       from ``stream_ctrl.last_grant[1]``. Every memory gate passes (least
+       +14.1 ps, queue 5).
+     - serious
+     - Speed grades treats the gate enables as a family with its own
+       budget, which allows for the earlier clock pin and the ICG setup.
+       The slot gates are split for each group buffer of their tree, so
+       that each clock pin sits about two buffer levels (60 ps) later, and
+       the window shift decision is budgeted with the added enable load.
+       Tracker 1's gates take a replicated, kept copy of
+       ``predicate.state[0]`` placed in the fetcher.
+     - signoff timing, func SS, clock-gating checks, grade's run
+   * - SG-5
+     - No fault. Of the 803 endpoints that fail setup, 186 have at most 30
+       ps of hold at FF on run 30 and 33 have under 15 ps (least +10.1 ps,
+       ``header_loop.slot[0].data[193]``). SLVT cells are 11 to 13% faster
+       than LVT at FF in the kit's Liberty. With every LVT cell on those
+       hold paths made SLVT, the launch flop included, the least becomes
+       +5.1 ps (``header_loop.slot[2].info[120]``) and none goes below zero.
+       38 endpoints then fall under the flow's 10 ps hold margin, which
+       hold repair and the ECO stage's threshold round already handle, as
+       they did for the product's 2,235 hold buffers. The plan's +8.9 ps
+       holds for the re-timed layout only.
+     - none
+     - None needed. The grade's run record gives its own hold figure and
+       hold buffer count.
+     - signoff timing, func FF, hold, grade's run
+   * - SG-6
+     - With the tree kept, port-register skew fails at SS. Run 30 reads
+       55.7 ps (``header_loop.stage_data[169]`` at 434 ps, mean 378.2 ps)
+       against 50 ps, which is 5% of 1.0 ns, and 6 of 694 port registers
+       are over. Five are the first flops of scan chains 1 to 5 on the
+       header loop's gated branches (``slot[1].data[111]``,
+       ``slot[0].data[30]``, ``slot[0].info[56]``, ``stage_data[169]``,
+       ``stage_data[243]``), late by 52.4 to 55.7 ps. The sixth is the last
+       flop of chain 4 (``fetcher.tracker[5].reset_stage``), early by 50.5
+       ps. TT (41.7 ps) and FF (34.3 ps) pass. The tree stage delays only
+       leaves more than 35 ps early on placement estimates, nothing bounds
+       a late port register, and the early one moved 15 ps past the target
+       after routing.
+     - serious
+     - The tree stage's port-skew step bounds both sides. A late port
+       register takes its clock from an earlier driver of its own tree, or
+       the leaf-by-leaf stitching takes each chain's first and last flop
+       from an ungated leaf near the mean. The grade's settings set
+       ``PORT_SKEW_TARGET`` to 30 ps or less, which leaves the 15 ps that
+       routing added on run 30. Speed grades says that the tree is rebuilt
+       with these bounds rather than kept.
+     - signoff clocks, ``port_skew/func/SS/clk``, grade's run; FLW 408 of
+       the grade's tree stage
+   * - SG-7
+     - No fault. The memories' fixed figure (42.0 mW) and their leakage
+       (1.55 mW) do not depend on the clock. The memory clock pins (4.82
+       mW), logic (3.97 mW), registers (3.47 mW), tree and gates (3.06 mW)
+       and the other 0.32 mW are energy per cycle of the same workload, so
+       their 15.64 mW scale by 1.176 to 18.40 mW. Cell leakage (0.08 mW of
+       run 30's 1.63 mW) grows to about 0.27 mW at 35% SLVT, since SLVT
+       leaks 10.1 times as much as LVT at TT in the kit's Liberty. This
+       gives about 62.2 mW against 70 mW before the cells that repair adds.
+       Only if the fixed memory figure were scaled with the clock would it
+       reach 69.6 mW. The figure is an estimate on the typical-only memory
+       model.
+     - none
+     - None needed.
+     - signoff power, ``test=workload`` at 1.0 ns, grade's run
+   * - SG-8
+     - A registered copy of ``loaded`` is cycle-exact only as a replicated
+       flop with the same next-state terms (reset, ``take_new`` and
+       ``!leave``), and a flop that samples ``loaded`` lags it by a cycle.
+       Synthesis merges flops with the same inputs unless they are kept, as
+       the reset copies are. A bank select is exact if it loads with
+       ``regs.address`` from the same decode of ``xaddr``. Either change
+       alters the RTL that the 850 MHz product shares and that is frozen
+       for revision B's ECO, so the product's netlist, layout and sign-off
+       (run 30), release 1.3 and revision B's layout would all have to be
+       rebuilt, whereas the frozen design's RTL must stay as it is. The
+       patch itself still applies. With a bank select added to
+       ``cp_regs.sv`` and a copy of ``loaded`` to ``cp_header_loop.sv``,
+       ``patch -p1 --dry-run`` of ``eco/revision_b.patch`` succeeds with
+       offsets of 2 lines. Equivalence holds if the copy is kept, so that
+       registers match one to one.
+     - serious
+     - The grade's plan keeps one RTL for both grades, as the release
+       asks: an RTL change that a grade's report calls for goes into the
+       common RTL, stays cycle-exact against the model (locked testbench,
+       gate-level runs, equivalence), and the 850 MHz product and revision
+       B are rebuilt and signed off on it, revision B's ECO being made
+       again on the rebuilt revision A. A copy of ``loaded`` is a
+       replicated flop marked ``keep``, and a bank select loads with
+       ``address``. No such change is made before a trial of the grade
+       without it has been judged at placement.
+     - locked testbench, gatesim and equivalence in the sign-off of each
+       configuration; ``make revision-b-src`` (the patch applies)
+   * - SG-9
+     - No fault in resets or crossings at 1.0 ns. The 16-cycle minimum of
+       ``rst_n`` (16 ns) still covers the fabric's three ``hclk`` cycles
+       (7.5 ns), and the fabric reset reaches the core in three core cycles
+       (3.0 ns). Clocks and resets states its times in ns at 850 MHz only
+       (18.8 ns, 6.4 cycles, 3.5 ns), while the rule itself is in cycles.
+       The crossing bounds of 1.0 ns are met with +776.6 ps (``hclk`` to
+       ``clk``) and +773.9 ps (back), and the reset pins with +122.3 ps.
+     - none
+     - None needed.
+     - ``test=reset`` (seeds 7 and 8) at 1.0 ns; signoff
+       crossings and timing, grade's run
+   * - SG-10
+     - No fault. Sign-off passes the design file's period to every bench
+       run (run 30's runs read 1.176 ns), so the grade's runs take 1.0 ns
+       from its own design file. The shift mode's constraints have no
+       grade, and the scan ports in the functional mode keep +398.8 ps
+       (in) and +413.3 ps (out) at 300 ps. The die (32,563 um2) and the pin
+       plan are unchanged, and an SLVT cell shares its LVT twin's outline.
+     - none
+     - None needed.
+     - locked testbench at 1.0 ns; scan shift script on the grade; the
+       floorplan check on the grade's placement
+   * - SG-11
+     - Spare cells sets the 35 um pitch outside the fence from 161.9 and
+       163.1 ps of register-bus slack at 850 MHz, for a NAND2 and an
+       inverter of one group 40 um away (106.0 ps). At 1.0 GHz run 30
+       leaves +70.1 and +72.3 ps there, so that change, or a single NAND2
+       from 30 um (74.7 ps), breaks the port in a metal fix on the grade.
+     - minor
+     - Speed grades states that the spare pitch is derived for 850 MHz,
+       and that a metal change on the grade's register-bus paths is
+       checked with ``make spare-reach`` against the grade's routed slack.
+     - not covered

@@ -841,8 +841,21 @@ flow:
 * setup repair at placement, after the tree and at global routing takes
   every failing endpoint rather than the worst tenth, with SLVT allowed
   where a path needs it (at most 35% of cells);
-* the tree, fence, macros and spare groups stay as in the product unless a
+* the tree stage bounds the port registers on both sides of the mean, at
+  a tighter target than the product's, because five first flops of scan
+  chains on the header loop's gated branches arrive 52 to 56 ps late on
+  run 30 against the grade's 50 ps (design review SG-6);
+* the fence, macros and spare groups stay as in the product unless a
   trial's paths show why one should move.
+
+The clock-gating checks are a family of their own. A gate's clock pin is
+reached 120 to 150 ps before the registers' mean, because its gated tree
+lies below it, and the ICG needs 51 to 57 ps of enable setup, so an enable
+has about 200 ps less than a register path from the same flop. Seven of
+the fourteen failing gates take their enable from ``header_loop.loaded``,
+three slot gates from ``header_loop.in_buffer``, three of tracker 1's
+gates from ``predicate.state[0]`` and the packer's output gate from
+``stream_ctrl.last_grant`` (design review SG-4).
 
 An RTL change follows only where a family still fails after placement of
 that build. Candidates, each cycle-exact, are a registered copy of
@@ -853,8 +866,11 @@ Header loop at 1.0 GHz
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The offset loop of run 30 at 1.000 ns misses by 89.2 ps (from
-``offset_select[0]`` to ``offset_select[4]``). Its stages and the budget
-that closes it:
+``offset_select[0]`` to ``offset_select[4]``). The same registers miss by
+more from other starts: ``header_loop.loaded`` (-142.6 ps), which reaches
+the take gate through the stream controller's leave decision in 615 ps,
+``stream_ctrl.last_grant[1]`` (-138.1 ps) and ``buffer_left[7]`` (-131.0
+ps). The loop's own stages and the budget that closes it:
 
 ============================================ ========== ===========
 stage                                        run 30     budget
@@ -875,9 +891,23 @@ the x1 inverter that drives the one-hot select to 17 loads (100.6 ps at
 is a chain of five repeaters to 34 loads (277 ps) before the final
 AND-OR, which the budget expects a buffer tree built for the shorter
 period to cut by a quarter. The
-budget leaves 132 ps for the wires that the global route adds and for
-revision B's decode, which is part of the length computed as a line enters
-the window and adds nothing to the loop.
+margin of 132 ps is room for the grade's own routing, since run 30's
+figures are extracted from a routed layout already. Sizing the select
+inverter and a quarter off the repeater chain give about +40 ps, so the
+budget needs 43% off the chain, which holds an AND3x4 that no buffer tree
+removes (design review SG-1). The path from ``loaded`` bypasses the select
+and the add and still misses by 23.7 ps with the distribution at budget.
+If the grade's placement leaves these starts failing, the stream
+controller's leave decision takes a replicated copy of ``loaded`` placed
+beside it.
+
+At 1.0 GHz the reset rules of Clocks and resets hold in cycles: 16
+``clk`` cycles of ``rst_n`` are 16 ns, which still cover the fabric's three
+``hclk`` cycles (7.5 ns). The spare pitch (Spare cells) is derived from the
+register bus's slack at 850 MHz (about 162 ps). The grade leaves about 70
+ps there, so a metal change on the grade's register-bus paths must be
+checked against its routed slack with ``make spare-reach`` (design review
+SG-11).
 
 RTL freeze
 ----------
