@@ -93,7 +93,39 @@ Revision B is built by ``make revision-b``, which ``make signoff`` runs
 after revision A's own checks. The patch eco/revision_b.patch is applied to
 a copy of the sources, and flow/eco_revision_b.tcl rewires spare cells of
 revision A's final layout in metal, which leaves revision A's flow folder as
-it is. Finishing then runs with ``FINISH_FROM=eco_revision_b``.
+it is. Finishing then runs with ``FINISH_FROM=eco_revision_b``. The layout
+check reads revision B's final layout with revision A's floorplan,
+placement, spare plan and scan exclusions (``FLOORPLAN_CHECK_BASE``), and
+counts the spares that the ECO wired in as in use
+(``FLOORPLAN_CHECK_SPARES_IN_USE``).
+
+Speed grades
+------------
+
+The 1.0 GHz grade of revision A is built by ``make grade-1ghz`` into
+build/grade_1ghz. It runs the same stage rules with ``SPEED_GRADE=1ghz``,
+which selects the grade's period and port budgets in constraints/func.sdc
+and includes flow/grade_1ghz.mk after the product's settings, and with
+design_1ghz.json, which differs from design.json in the core clock alone
+and is generated from it (``make grade-design`` compares the two in ``make
+check``). The target then runs ``signoff run signoff/cp_parser_1ghz.toml``
+and the project's scripts (scan shift, clock slew, layout check,
+four-state) on the grade's layout. ``make grade-1ghz-release`` and ``make
+grade-1ghz-views`` judge it for release and write its views and pin orders.
+
+A release run
+-------------
+
+A release is judged from a clean clone with the locked limits beside it,
+an empty HOME and the build folder empty, at a pinned thread count, and
+make's exit status is captured in the run's log:
+
+.. code-block:: sh
+
+   make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record; echo "make signoff exit status $?"
+
+The grade's run is ``make grade-1ghz`` with its own pinned count, alone or
+beside the product's run where the two counts fit the machine.
 
 Hand-off views
 --------------
