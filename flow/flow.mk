@@ -90,6 +90,7 @@ export FANOUT_BUFFER := BUFx12_ASAP7_75t_L
 export PORT_BUFFER := BUFx2_ASAP7_75t_L
 export SCAN_CORE_CHAINS := 8
 export SCAN_CLOCKS := clk hclk
+export SCAN_ENDS_AT_MEAN := 0
 # Electrical repair keeps a margin under each slew and capacitance limit at
 # every stage, because the routed wires come out longer than the estimates:
 # run 17 ended with 426 pins over the slew limit at the slow corner.
@@ -98,6 +99,7 @@ export CAP_MARGIN := 20
 export SETUP_MARGIN := 0
 export SETUP_REPAIR_PERCENT := 10
 export PLACE_REPAIR_MOVES := unbuffer,sizeup,swap,buffer,vt_swap
+export GATE_CLOCK_EARLY := 0
 export SPARE_PITCH := 35
 export SPARE_FENCE_PITCH := 15
 export SPARE_GROUP_REACH := 5

@@ -3,5 +3,12 @@
 # synthesis
 export SYNTH_DELAY_PS := 850
 
-# placement and the tree: repair every failing endpoint, not only the worst tenth
+# placement and the tree: repair every failing endpoint, not only the worst
+# tenth, and time the gate enables against their early clock from placement
 export SETUP_REPAIR_PERCENT := 100
+export GATE_CLOCK_EARLY := 150
+
+# the tree: each scan chain starts and ends on the leaf nearest the mean,
+# and early port registers are held nearer it
+export SCAN_ENDS_AT_MEAN := 1
+export PORT_SKEW_TARGET := 25

@@ -147,6 +147,20 @@ join_fence header_loop
 # corner sets the worst slack, so no corner needs naming.
 detailed_placement
 estimate_parasitics -placement
+
+# A gate's clock pin is reached well before its registers once the tree is
+# built, since its gated tree lies below it: 120 to 150 ps on release 1.3's
+# layout. Setup repair times each enable against a clock that much earlier
+# (GATE_CLOCK_EARLY), but the memory gates', which stand at the leaves.
+if {$::env(GATE_CLOCK_EARLY) > 0} {
+  set gate_clocks {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"] {
+    if {![string match *memory.clock_gate* [get_full_name $pin]]} {
+      lappend gate_clocks $pin
+    }
+  }
+  set_clock_latency -$::env(GATE_CLOCK_EARLY) $gate_clocks
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_REPAIR_PERCENT) -skip_last_gasp \
   -sequence $::env(PLACE_REPAIR_MOVES)
 join_fence header_loop

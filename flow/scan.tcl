@@ -129,12 +129,21 @@ proc stitch_scan_chains {{order location}} {
     foreach entry [concat {*}$chains] {
       [[lindex $entry 0] findITerm SI] disconnect
     }
+    set means {}
+    foreach flops [list $core_flops $fabric_flops] {
+      set total 0.0
+      foreach entry $flops {
+        set total [expr {$total + [get_property [flop_clock_pin [lindex $entry 0]] arrival_min_rise]}]
+      }
+      lappend means [expr {$total / max(1, [llength $flops])}]
+    }
   }
 
   set index 0
   foreach band $chains {
     if {$order eq "leaf"} {
-      set order_list [leaf_order $band]
+      set mean [lindex $means [expr {$index < $::env(SCAN_CORE_CHAINS) ? 0 : 1}]]
+      set order_list [leaf_order $band [expr {$::env(SCAN_ENDS_AT_MEAN) ? $mean : ""}]]
     } else {
       set middle [expr {[llength $band] / 2}]
       set outward [lsort -integer -index 1 [lrange $band 0 [expr {$middle - 1}]]]
@@ -236,7 +245,16 @@ proc chain_tail_buffer {port} {
 # Flops on one clock leaf follow each other, and the leaves are visited from
 # the latest clock arrival at the fast corner to the earliest, so that a shift
 # path never ends on a clock that arrives after its own.
-proc leaf_order {band} {
+proc flop_clock_pin {inst} {
+  return [sta::find_pin [string map {"\\\[" "\[" "\\\]" "\]"} [$inst getName]]/CLK]
+}
+
+# With a mean arrival given, the chain starts and ends on the leaf nearest
+# it, because its first and last flops are port registers, which must stay
+# within 5% of the period of the mean: at 1.0 GHz the latest leaves, on the
+# header loop's gated trees, arrive 52 to 56 ps after it. The two shift
+# paths to and from that leaf then need hold buffers.
+proc leaf_order {band {mean ""}} {
   set leaves [dict create]
   foreach entry $band {
     set clock_net [[[lindex $entry 0] findITerm CLK] getNet]
@@ -246,16 +264,30 @@ proc leaf_order {band} {
   dict for {clock_net entries} $leaves {
     set total 0.0
     foreach entry $entries {
-      set pin [sta::find_pin [string map {"\\\[" "\[" "\\\]" "\]"} [[lindex $entry 0] getName]]/CLK]
-      set total [expr {$total + [get_property $pin arrival_min_rise]}]
+      set total [expr {$total + [get_property [flop_clock_pin [lindex $entry 0]] arrival_min_rise]}]
     }
     lappend ranked [list [expr {$total / [llength $entries]}] [lsort -integer -index 1 $entries]]
   }
-  set order {}
-  foreach leaf [lsort -real -decreasing -index 0 $ranked] {
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  set head {}
+  set tail {}
+  if {$mean ne ""} {
+    set nearest 0
+    for {set leaf 1} {$leaf < [llength $ranked]} {incr leaf} {
+      if {abs([lindex $ranked $leaf 0] - $mean) < abs([lindex $ranked $nearest 0] - $mean)} {
+        set nearest $leaf
+      }
+    }
+    set entries [lindex $ranked $nearest 1]
+    set ranked [lreplace $ranked $nearest $nearest]
+    set head [lrange $entries 0 0]
+    set tail [lrange $entries 1 end]
+  }
+  set order $head
+  foreach leaf $ranked {
     lappend order {*}[lindex $leaf 1]
   }
-  return $order
+  return [concat $order $tail]
 }
 
 # Stitching joins each scan port straight to its chain's end flop, past the

@@ -222,6 +222,69 @@ proc check_spare_rows {block spares} {
 # fixed there with dont_touch, so that no later stage sizes, moves or removes
 # them. The flop's clock, scan enable, scan input and data are tied low like
 # every other input, which keeps it out of the clock tree and the chains.
+# the shift along a row, nearest first and within the reach, that puts the
+# span [low, high) inside a row segment and clear of the fixed cells
+proc clear_offset {segments taken low high site reach} {
+  for {set step 0} {$step * $site <= $reach} {incr step} {
+    foreach candidate [list [expr {$step * $site}] [expr {-$step * $site}]] {
+      set inside 0
+      foreach segment $segments {
+        lassign $segment row_low row_high
+        if {$low + $candidate >= $row_low && $high + $candidate <= $row_high} {
+          set inside 1
+        }
+      }
+      set clear $inside
+      foreach box $taken {
+        lassign $box fixed_low fixed_high
+        if {$low + $candidate < $fixed_high && $high + $candidate > $fixed_low} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
+# the free origin nearest a point, within the reach, for a cell of the given
+# width on any row, clear of the spans already taken in its row
+proc nearest_spot {width x y extent taken site row_height reach} {
+  set best ""
+  dict for {row_y segments} $extent {
+    set rise [expr {abs($row_y - $y)}]
+    if {$rise > $reach} {
+      continue
+    }
+    set spans [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+    foreach segment $segments {
+      lassign $segment row_low row_high
+      set start [expr {$row_low + (($x - $row_low) / $site) * $site}]
+      for {set step 0} {$rise + $step * $site <= $reach} {incr step} {
+        foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+          if {$left < $row_low || $left + $width > $row_high} {
+            continue
+          }
+          set clear 1
+          foreach span $spans {
+            lassign $span span_low span_high
+            if {$left < $span_high && $left + $width > $span_low} {
+              set clear 0
+            }
+          }
+          set distance [expr {abs($left - $x) + $rise}]
+          if {$clear && ($best eq "" || $distance < [lindex $best 0])} {
+            set best [list $distance $left $row_y]
+          }
+        }
+      }
+    }
+  }
+  return [lrange $best 1 2]
+}
+
 proc place_spares {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -320,14 +383,83 @@ proc place_spares {} {
   }
   if {[llength $far] > 0} {
     set window [expr {3 * $reach}]
+    # A planned row that covers a tap or an end cap slides along its row to
+    # the nearest clear span: the 1.0 GHz grade's first placement put spare40
+    # back over the core's left end caps, and legalization stopped (DPL-0033).
+    set fixed [dict create]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] && ([$inst getPlacementStatus] eq "FIXED" || [regexp {WELLTAP|ENDCAP} [$master getType]])} {
+        set box [$inst getBBox]
+        dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+    set extent [dict create]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      dict lappend extent [$box yMin] [list [$box xMin] [$box xMax]]
+    }
     foreach point $points {
       lassign $point name x y
       if {$name ni $far} {
         continue
       }
+      set shift [dict create]
       foreach cell $spares {
         lassign [dict get $planned $cell] owner px py
         if {$owner eq $name} {
+          set right [expr {$px + [[$cell getMaster] getWidth]}]
+          if {![dict exists $shift $py]} {
+            dict set shift $py [list $px $right]
+          }
+          lassign [dict get $shift $py] low high
+          dict set shift $py [list [expr {min($low, $px)}] [expr {max($high, $right)}]]
+        }
+      }
+      set stacked 0
+      dict for {py span} $shift {
+        lassign $span low high
+        set taken [expr {[dict exists $fixed $py] ? [dict get $fixed $py] : {}}]
+        set offset [clear_offset [dict get $extent $py] $taken $low $high $site $reach]
+        if {$offset eq ""} {
+          set stacked 1
+        }
+        dict set shift $py $offset
+      }
+      set spots [dict create]
+      if {$stacked} {
+        # Where its two rows fit nowhere within the reach, as in a strip of
+        # rows between two macros, each cell takes the free spot nearest the
+        # point, the widest first.
+        set taken $fixed
+        foreach other $spares {
+          if {[lindex [dict get $planned $other] 0] ne $name} {
+            set box [$other getBBox]
+            dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+          }
+        }
+        set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+        set own [lmap cell $spares {expr {[lindex [dict get $planned $cell] 0] eq $name ? $cell : [continue]}}]
+        foreach cell [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $own] {
+          set width [[$cell getMaster] getWidth]
+          set spot [nearest_spot $width $x $y $extent $taken $site $row_height $reach]
+          if {$spot eq ""} {
+            utl::error FLW 310 "no free spot within reach of $name for [$cell getName]"
+          }
+          lassign $spot left row_y
+          dict set spots $cell $spot
+          dict lappend taken $row_y [list $left [expr {$left + $width}]]
+        }
+        utl::info FLW 309 "$name stacked cell by cell beside its point"
+      }
+      foreach cell $spares {
+        lassign [dict get $planned $cell] owner px py
+        if {$owner eq $name} {
+          if {[dict exists $spots $cell]} {
+            lassign [dict get $spots $cell] px py
+          } else {
+            set px [expr {$px + [dict get $shift $py]}]
+          }
           # the orientation first: setOrient keeps the origin, so a flip
           # after setLocation moves the cell down a row
           $cell setOrient [row_orient $block $py]
