@@ -836,12 +836,14 @@ foreach inst [$block getInsts] {
 # A gate raised onto a net whose loads then span more than the raise span
 # would take that net past the reach of its driver (run 22's clknet_2_3_0_clk,
 # seven raised gates over 118 um, read 121 ps routed), so it stays a level
-# lower and arrives late instead.
+# lower and arrives late instead. With CLOCK_RAISE_SPAN_DRIVER the span
+# counts the net's driver too: the 1.0 GHz grade's first tree raised the AXI
+# capture gate 109 um from its new driver, and its clock pin read 80.4 ps.
 proc load_span {net extra} {
   set xs {}
   set ys {}
   foreach iterm [concat [$net getITerms] [list $extra]] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] || $::env(CLOCK_RAISE_SPAN_DRIVER)} {
       lassign [$iterm getAvgXY] placed x y
       lappend xs $x
       lappend ys $y

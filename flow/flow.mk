@@ -131,6 +131,7 @@ export CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE := 12
 export CLOCK_LEVEL_DELAY := 22
 export CLOCK_RAISE_SPAN ?= 100
+export CLOCK_RAISE_SPAN_DRIVER := 0
 export PORT_SKEW_TARGET := 35
 export SETUP_REPAIR_MOVES := unbuffer,sizeup,swap,vt_swap
 export HOLD_MARGIN := 10

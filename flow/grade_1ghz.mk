@@ -12,3 +12,4 @@ export GATE_CLOCK_EARLY := 150
 # and early port registers are held nearer it
 export SCAN_ENDS_AT_MEAN := 1
 export PORT_SKEW_TARGET := 25
+export CLOCK_RAISE_SPAN_DRIVER := 1
