@@ -13,3 +13,8 @@ export GATE_CLOCK_EARLY := 150
 export SCAN_ENDS_AT_MEAN := 1
 export PORT_SKEW_TARGET := 25
 export CLOCK_RAISE_SPAN_DRIVER := 1
+
+# global routing: repair without removing buffers, since on the grade's first
+# global route the incremental router's usage wrapped (GRT-0229) in the first
+# setup repair, whose moves then began with removing buffers
+export GROUTE_REPAIR_MOVES := sizeup,swap,vt_swap

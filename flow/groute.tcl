@@ -21,7 +21,7 @@ report_corner_slack global_route
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_REPAIR_PERCENT) -skip_last_gasp \
-  -sequence $::env(SETUP_REPAIR_MOVES)
+  -sequence $::env(GROUTE_REPAIR_MOVES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 join_fence header_loop
 detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
@@ -34,7 +34,7 @@ estimate_parasitics -global_routing
 report_corner_slack global_route_repaired
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_REPAIR_PERCENT) -skip_last_gasp \
-  -sequence $::env(SETUP_REPAIR_MOVES)
+  -sequence $::env(GROUTE_REPAIR_MOVES)
 join_fence header_loop
 detailed_placement -max_displacement $::env(LEGALIZE_DISPLACEMENT)
 global_route -end_incremental
