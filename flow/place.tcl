@@ -151,7 +151,10 @@ estimate_parasitics -placement
 # A gate's clock pin is reached well before its registers once the tree is
 # built, since its gated tree lies below it: 120 to 150 ps on release 1.3's
 # layout. Setup repair times each enable against a clock that much earlier
-# (GATE_CLOCK_EARLY), but the memory gates', which stand at the leaves.
+# (GATE_CLOCK_EARLY), but the memory gates', which stand at the leaves. An
+# ideal latency on a gate's pin reaches its registers too, so theirs is set
+# back to zero: without that the grade's second placement read hold at
+# -154 ps on paths from gated registers.
 if {$::env(GATE_CLOCK_EARLY) > 0} {
   set gate_clocks {}
   foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"] {
@@ -160,6 +163,7 @@ if {$::env(GATE_CLOCK_EARLY) > 0} {
     }
   }
   set_clock_latency -$::env(GATE_CLOCK_EARLY) $gate_clocks
+  set_clock_latency 0 [all_registers -clock_pins]
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_REPAIR_PERCENT) -skip_last_gasp \
   -sequence $::env(PLACE_REPAIR_MOVES)
