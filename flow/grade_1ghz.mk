@@ -16,5 +16,7 @@ export CLOCK_RAISE_SPAN_DRIVER := 1
 
 # global routing: repair without removing buffers, since on the grade's first
 # global route the incremental router's usage wrapped (GRT-0229) in the first
-# setup repair, whose moves then began with removing buffers
-export GROUTE_REPAIR_MOVES := sizeup,swap,vt_swap
+# setup repair, whose moves then began with removing buffers; repair may add
+# them, since the second one's worst path crossed the die from the header
+# loop to queue 4 on a 44.6 fF wire
+export GROUTE_REPAIR_MOVES := buffer,sizeup,swap,vt_swap
