@@ -350,3 +350,25 @@ DRC counts stay empty until routing is reached.
      - router 0; signoff drc passes
      - 6,390 of cells in sign-off (58.4%), 58.8 of them spares
      - r13_power.rst
+   * - 31
+     - c79f648
+     - 3
+     - 1.0 GHz grade, first attempt: the same RTL with synthesis for 850 ps and full setup repair; placement stopped twice on a spare group put back over end caps (fixed in 59fa580), the tree read 80.4 ps of clock slew at the AXI capture gate, and global routing stopped once on GRT-0229 in repair (fixed in 45e667b); global route at 1.0 ns
+     - -147.9 after the first global-route repair
+     - -13,904
+     - +10.0
+     -
+     -
+     - 17,733 at placement
+     - r14_grade.rst
+   * - 32
+     - 59fa580, tree and global route 45e667b
+     - 3
+     - 1.0 GHz grade, second attempt: gate enables timed against a clock 150 ps early at placement, scan chains ending at the mean, raise span with the driver; global route at 1.0 ns, worst path a 44.6 fF wire from the header loop to queue 4
+     - -168.9 at global route as written
+     - -2,195
+     - +9.7
+     -
+     -
+     - 17,753 at placement
+     - r14_grade.rst

@@ -22,8 +22,13 @@ checks passed, 59.2 mW) and for `cp_parser_eco`, the metal-only revision B
 (28 checks passed, 59.1 mW), but its exit status was not captured and its
 log ends without make's error line. Release 1.4 is the 1.0 GHz grade
 (configuration signoff/cp_parser_1ghz.toml, limits
-signoff/cp_parser_1ghz.limits.toml) and is in progress, and revision B at
-1.0 GHz is not part of it.
+signoff/cp_parser_1ghz.limits.toml, `make grade-1ghz`) and is in progress,
+and revision B at 1.0 GHz is not part of it. The grade is not signed off:
+its first two attempts (runs 31 and 32, runs/r14_grade.rst) reached global
+routing at -147.9 ps and -168.9 ps and were not routed in detail. The
+commits after a6e1486 turn on no setting of the 850 MHz product, whose
+constraints write out as before, but the product has not been rebuilt on
+them.
 
 ## Targets and results
 
@@ -39,8 +44,8 @@ of earlier releases are in the records listed under Releases.
 | utilization | no bound | 58.4% final (6,390 um2 of cells, 46,977 cells) | as revision A | not built | run 30, sign-off |
 | frozen (revision B) | base layers (cells, places, fill), clock tree, pins, pin order, outline | n/a | 0 changes each | not built | run 30, sign-off |
 | equivalence (revision B) | the resynthesized revision B RTL | n/a | 451 of 451 outputs, 5,658 of 5,658 registers, 1,860 of 1,860 memory inputs proved equal | not built | run 30, sign-off |
-| core clock, slow corner, placed | WNS no worse than -59 ps at 1176 ps | -7.3 ps (hold -3.7 ps at FF) | n/a | not built | run 30, flow |
-| core clock, slow corner, global route | no bound | -110.5 ps, TNS -3.34 ns before repair, +0.6 ps after its two repair passes; hold met with 29 hold buffers after the tree's 1,996 | n/a | not built | run 30, flow |
+| core clock, slow corner, placed | WNS no worse than -59 ps at 1176 ps (1.0 GHz: 5% of 1000 ps) | -7.3 ps (hold -3.7 ps at FF) | n/a | -34.2 ps (run 32) | run 30, run 32, flow |
+| core clock, slow corner, global route | no bound | -110.5 ps, TNS -3.34 ns before repair, +0.6 ps after its two repair passes; hold met with 29 hold buffers after the tree's 1,996 | n/a | -182.8 ps before repair, -168.9 ps (TNS -2.2 ns) as written; hold +9.7 ps with the tree's 1,816 hold buffers (run 32) | run 30, run 32, flow |
 | header loop (revision B) | one cycle at 850 MHz | n/a | offset loop +86.8 ps at SS; new paths +429.9 ps setup or more and +36.1 ps hold or more | not built | run 30, flow extraction |
 | layers (revision B) | metal only | n/a | M1 to M7 and V1 to V6 touched; M8, M9, V7 and V8 unchanged | not built | run 30, flow log and sign-off frozen |
 | cells (revision B) | at most 400 added or moved | n/a | 0 added, 0 moved, 0 removed, 0 resized; 25 rewired (7 spares, 8 enable-pin cells, 8 tie cells, the read-back load and a chain neighbour) | not built | run 30, ECO count and sign-off goals |
@@ -89,14 +94,22 @@ a failed check. Details are in runs/r13_power.rst (Open after release 1.3).
 * Setup at SS is +7.4 ps.
 * No check reads a cell's orientation against its row except the flow's
   stop on spare cells (FLW-0308).
-* The layout check does not run on revision B's layout.
+* The layout check reads revision B's layout since commit 62f5420 (`make
+  revision-b-check-layout`, part of `make signoff`). It passed on run 30's
+  revision B outside `make signoff`; no full run has used it yet.
 * Four mutants survive the design's own bench (one in control) while the
   testbench is locked.
 * Register clock gating, hold buffers traced to their cause, downsizing and
   a shallower tree were not built (specification, Power). Queue 0's gate
   could save 1.2 mW more on an exact enable that its read request cannot
   give in time.
-* The 1.0 GHz grade is not yet built or signed off.
+* The 1.0 GHz grade is not signed off and has no routed layout. Its best
+  global route (run 32) misses by 168.9 ps on the path from the header loop
+  to queue 4's read register, by 59.1 ps from `header_loop.loaded` and by
+  36.2 ps on three gate enables; its tree read 61.5 ps of clock slew at the
+  AXI capture gate. Details and the next measures are in runs/r14_grade.rst.
+* The 850 MHz product and revision B have not been rebuilt on the commits
+  after a6e1486.
 
 ## Using it
 
@@ -117,6 +130,11 @@ expects the testbench to fail on the wrappers' assertion, and
 power by group and by memory. `make clock-reach` tabulates the reach
 of one clock buffer that the clock tree is designed to, and `make
 spare-reach` the delay that a spare adds at a distance from its path.
+
+`make grade-1ghz` builds the 1.0 GHz grade into build/grade_1ghz and runs
+its sign-off and the project's scripts on it; `make grade-1ghz-release` and
+`make grade-1ghz-views` follow it as `make release` and `make views` do for
+the product (doc/flow.rst, Speed grades).
 
 Tools needed: the `signoff` command, Yosys with read_slang, OpenROAD,
 Verilator, Icarus Verilog, KLayout, GNU make, GNU patch and jq (ImageMagick
