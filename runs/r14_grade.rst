@@ -133,6 +133,20 @@ global routing may insert buffers again (commit a4d01b4).
 Neither run was routed in detail, because neither met timing closely
 enough at global route.
 
+Run 33: the latency held to the gates, buffering at global route
+----------------------------------------------------------------
+
+Run 33 builds commit a4d01b4 from synthesis at 8 threads: run 32's settings
+with the gate latency held to the gates' own pins (commit 660cb0a) and
+buffer insertion back in the global route's repair. Placement read -23.3 ps
+(TNS -0.13 ns) and -4.0 ps of hold, the best legal placement of the three.
+The tree stage started from -131.2 ps on 595 endpoints and ended at -37.3
+ps (TNS -61.4 ps) with 1,817 hold buffers, the worst again a slot gate's
+enable. The capture gate's clock pin still read 61.5 ps: its raise passed
+the span rule at 93 um with the driver counted, while the pin stood 91 um
+from the driver, so the rule bounds the wrong distance. Global routing read
+-166.1 ps before repair (TNS -41.6 ns on 925 endpoints).
+
 Runs 31 and 32 against run 30
 -----------------------------
 
@@ -154,13 +168,21 @@ global route, as written               +0.6 ps         not finished    -168.9 ps
 The tree and global-route figures are the flow's own estimates at SS
 (placement parasitics, then the global route's), not sign-off's.
 
+The product through placement
+-----------------------------
+
+``make check`` of commit e4be46b in a clean clone at 6 threads passed
+(exit status 0, captured). The product's placement read -7.3 ps (TNS -15.1
+ps) and -3.7 ps of hold, put spare39 back and placed 42 groups, as run 30
+did, and ``signoff run --early`` and the floorplan check passed.
+
 What failed or went unchecked
 -----------------------------
 
 * Neither attempt reached detailed routing, so the grade has no routed
   figure, no sign-off run and none of the project's scripts on its layout.
-* Run 31's global route was still in its second repair pass when this
-  record was written.
+* Run 31's global route was stopped in its second repair pass, to free
+  the cores for run 33, so its last figure is the first pass's.
 * Port-register skew and clock slew of runs 31 and 32 were read by the
   flow's estimates only. The capture gate's clock pin stays above 60 ps in
   both.
@@ -168,3 +190,21 @@ What failed or went unchecked
 * No RTL change has been made for the grade. The offset loop's paths to the
   queues and from ``header_loop.loaded`` remain the families that the
   budget names for one (specification, Header loop at 1.0 GHz).
+
+Next
+----
+
+* The raise rule bounds the distance from a net's driver to the raised
+  gate's clock pin by the reach of one tree buffer at SS (``make
+  clock-reach``), since the span of a box held the capture gate 91 um away.
+* The slot gates' enables carry the late shift decision into a gate whose
+  clock pin is 120 ps early, and they stay the worst path of the tree stage
+  in all three runs. Splitting those gates by their leaves, or an RTL form
+  whose gate opens on the registered valid flags and whose data registers
+  hold by a multiplexer on the shift decision, is the next measure. The
+  second changes the RTL of both grades and rebuilds the product and
+  revision B.
+* Once a global route is within a few tens of picoseconds, the grade is
+  routed in detail, goes through the ECO stage and is signed off with
+  ``make grade-1ghz``, beside one clean ``make signoff`` of the product
+  from the same commit.
