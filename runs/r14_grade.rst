@@ -1,5 +1,5 @@
 Runs 31 to 33: the 1.0 GHz grade, first attempts
-===================================================
+================================================
 
 Release 1.4 adds a 1.0 GHz speed grade of revision A in the product's
 outline and pin plan (specification, Speed grades). Its limits are locked
@@ -130,7 +130,7 @@ global routing may insert buffers again (commit a4d01b4).
    :width: 100%
    :alt: run 32 after global routing, spare groups ringed
 
-Neither run was routed in detail, because neither met timing closely
+Run 32 was not routed in detail, because it did not meet timing closely
 enough at global route.
 
 Run 33: the latency held to the gates, buffering at global route
@@ -145,25 +145,49 @@ ps (TNS -61.4 ps) with 1,817 hold buffers, the worst again a slot gate's
 enable. The capture gate's clock pin still read 61.5 ps: its raise passed
 the span rule at 93 um with the driver counted, while the pin stood 91 um
 from the driver, so the rule bounds the wrong distance. Global routing read
--166.1 ps before repair (TNS -41.6 ns on 925 endpoints).
+-166.1 ps before repair (TNS -41.6 ns on 925 endpoints). Each of its two
+repair passes ended near -48 ps (-49.3 and -47.3 ps), and each time
+legalization and the incremental router undid it, to -118.3 ps and then
+-194.1 ps (TNS -15.3 ns on 593 endpoints) as written. Run 32 did the same
+(-65.7 ps to -271.5 ps). The paths that the legalization breaks cross the
+die from the header loop and the fetcher to the queues and trackers:
 
-Runs 31 and 32 against run 30
------------------------------
+=========================================== ======= ======== ========
+family at run 33's global route             ends    worst    TNS
+=========================================== ======= ======== ========
+header loop to queue 0's read state         81      -194.1   -3.67
+``fetcher.selected_lines`` to tracker 2     16      -188.6   -2.05
+clock-gate enables (slot gate 0 first)      7       -102.4   -0.39
+predicate state to the fetcher              2       -79.0    -0.13
+splitter write to bank 4's ``ce_in``        5       -72.5    -0.22
+``header_loop.loaded`` to data registers    361     -67.6    -6.79
+header loop to the packer's data            72      -38.0    -1.51
+AXI capture to the queue fill pointers      45      -35.0    -0.53
+queue release to the trackers               3       -26.4    -0.05
+ring registers to the fetcher               1       -0.2     -0.00
+=========================================== ======= ======== ========
 
-====================================== =============== =============== ===============
-figure                                 run 30, 850 MHz run 31, 1.0 GHz run 32, 1.0 GHz
-====================================== =============== =============== ===============
-cells after synthesis                  38,901          39,031          39,031
-placement, before repair               -542.3 ps       -684.1 ps       -684.1 ps
-placement, legal                       -7.3 ps         -39.1 ps        -34.2 ps
-cell area at placement                 17,720 um2      17,733 um2      17,753 um2
-tree stage, before repair              n/a             -231.0 ps       -117.0 ps
-tree stage                             +4.5 ps         -28.4 ps        -8.3 ps
-hold buffers of the tree stage         1,996           1,790           1,816
-tree stage's worst clock slew          54.7 ps         80.4 ps         61.5 ps
-global route, before repair            -110.5 ps       -145.0 ps       -182.8 ps
-global route, as written               +0.6 ps         not finished    -168.9 ps
-====================================== =============== =============== ===============
+Runs 31 to 33 against run 30
+----------------------------
+
+====================================== ========== ========== ========== ==========
+figure                                 run 30     run 31     run 32     run 33
+====================================== ========== ========== ========== ==========
+clock period                           1.176 ns   1.000 ns   1.000 ns   1.000 ns
+placement, before repair               -542.3 ps  -684.1 ps  -684.1 ps  -684.1 ps
+placement, legal                       -7.3 ps    -39.1 ps   -34.2 ps   -23.3 ps
+placement, TNS                         -0.02 ns   -0.99 ns   -3.91 ns   -0.13 ns
+tree stage, before repair              n/a        -231.0 ps  -117.0 ps  -131.2 ps
+tree stage                             +4.5 ps    -28.4 ps   -8.3 ps    -37.3 ps
+hold buffers of the tree stage         1,996      1,790      1,816      1,817
+tree stage's worst clock slew          54.7 ps    80.4 ps    61.5 ps    61.5 ps
+global route, before repair            -110.5 ps  -145.0 ps  -182.8 ps  -166.1 ps
+global route, after its repair passes  +0.6 ps    -147.9 ps  -168.9 ps  -194.1 ps
+global route, TNS as written           0          -13.9 ns   -2.2 ns    -15.3 ns
+====================================== ========== ========== ========== ==========
+
+Synthesis gave 38,901 cells in run 30 and 39,031 in the grade's runs.
+Run 31's global-route figure is after its first repair pass.
 
 The tree and global-route figures are the flow's own estimates at SS
 (placement parasitics, then the global route's), not sign-off's.
@@ -179,8 +203,9 @@ did, and ``signoff run --early`` and the floorplan check passed.
 What failed or went unchecked
 -----------------------------
 
-* Neither attempt reached detailed routing, so the grade has no routed
-  figure, no sign-off run and none of the project's scripts on its layout.
+* No attempt reached detailed routing, so the grade has no routed figure,
+  no sign-off run and none of the project's scripts on its layout. Its best
+  global route is run 32's, -168.9 ps (TNS -2.2 ns).
 * Run 31's global route was stopped in its second repair pass, to free
   the cores for run 33, so its last figure is the first pass's.
 * Port-register skew and clock slew of runs 31 and 32 were read by the
@@ -204,6 +229,10 @@ Next
   hold by a multiplexer on the shift decision, is the next measure. The
   second changes the RTL of both grades and rebuilds the product and
   revision B.
+* Legalization after each global-route repair breaks the long paths from
+  the header loop and the fetcher to the queues and trackers (runs 32 and
+  33). Repair on legal positions, or with the cells that it touched on
+  those paths held in place, comes before any other setting at that stage.
 * Once a global route is within a few tens of picoseconds, the grade is
   routed in detail, goes through the ECO stage and is signed off with
   ``make grade-1ghz``, beside one clean ``make signoff`` of the product

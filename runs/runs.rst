@@ -372,3 +372,14 @@ DRC counts stay empty until routing is reached.
      -
      - 17,753 at placement
      - r14_grade.rst
+   * - 33
+     - a4d01b4
+     - 3
+     - 1.0 GHz grade, third attempt: run 32 with the gate latency held to the gates and buffering in the global route's repair; both global-route repair passes reached about -48 ps and legalization with the incremental router undid them on the paths from the header loop and the fetcher to the queues and trackers
+     - -194.1 at global route as written
+     - -15,343
+     - +10.5
+     -
+     -
+     - placement -23.3 ps, tree stage -37.3 ps
+     - r14_grade.rst

@@ -24,8 +24,9 @@ log ends without make's error line. Release 1.4 is the 1.0 GHz grade
 (configuration signoff/cp_parser_1ghz.toml, limits
 signoff/cp_parser_1ghz.limits.toml, `make grade-1ghz`) and is in progress,
 and revision B at 1.0 GHz is not part of it. The grade is not signed off:
-its first two attempts (runs 31 and 32, runs/r14_grade.rst) reached global
-routing at -147.9 ps and -168.9 ps and were not routed in detail. The
+its first three attempts (runs 31 to 33, runs/r14_grade.rst) reached global
+routing at -147.9 ps, -168.9 ps and -194.1 ps and were not routed in
+detail. The
 commits after a6e1486 turn on no setting of the 850 MHz product, whose
 constraints write out as before, but the product has not been rebuilt on
 them.
@@ -104,10 +105,13 @@ a failed check. Details are in runs/r13_power.rst (Open after release 1.3).
   could save 1.2 mW more on an exact enable that its read request cannot
   give in time.
 * The 1.0 GHz grade is not signed off and has no routed layout. Its best
-  global route (run 32) misses by 168.9 ps on the path from the header loop
-  to queue 4's read register, by 59.1 ps from `header_loop.loaded` and by
-  36.2 ps on three gate enables; its tree read 61.5 ps of clock slew at the
-  AXI capture gate. Details and the next measures are in runs/r14_grade.rst.
+  global route (run 32, TNS -2.2 ns) misses by 168.9 ps on the path from
+  the header loop to queue 4's read register, by 59.1 ps from
+  `header_loop.loaded` and by 36.2 ps on three gate enables. In runs 32
+  and 33 each global-route repair reached about -50 ps and the legalization
+  after it undid that on the paths that cross the die to the queues and
+  trackers. Its tree reads 61.5 ps of clock slew at the AXI capture gate.
+  Details and the next measures are in runs/r14_grade.rst.
 * The 850 MHz product and revision B have not been rebuilt on the commits
   after a6e1486.
 
