@@ -29,7 +29,8 @@ routing at -147.9 ps, -168.9 ps and -194.1 ps and were not routed in
 detail. The
 commits after a6e1486 turn on no setting of the 850 MHz product, whose
 constraints write out as before, but the product has not been rebuilt on
-them.
+them beyond `make check`, whose placement of commit e4be46b repeated run
+30's figures.
 
 ## Targets and results
 
@@ -122,8 +123,9 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs `signoff run signoff/cp_parser.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement, `signoff run --early` on the placed database and
-the floorplan check. `make signoff` rebuilds every result from a clean
+the flow through placement, `signoff run --early` on the placed database,
+the floorplan check, and a comparison of design_1ghz.json with the file that
+design.json generates. `make signoff` rebuilds every result from a clean
 checkout to GDS and runs the whole sign-off.
 
 `make release` then runs `signoff run --release` on each configuration on
