@@ -126,7 +126,7 @@ release-b:
 	  --out $(revision_b_signoff)/release
 
 # 1.0 GHz grade of revision A: the same RTL, outline and pin plan in a build
-# folder of its own, with the grade's period and port budgets (func.sdc) and
+# folder of its own, with the grade's period and port budgets (speed_grade.sdc) and
 # settings (flow/grade_1ghz.mk). Its sign-off configuration reads
 # design_1ghz.json, which differs from design.json in the core clock alone.
 GRADE_DIR ?= build/grade_1ghz

@@ -1,4 +1,5 @@
 # times in ps, capacitances in fF
+source [file join [file dirname [info script]] speed_grade.sdc]
 set shift_period 10000
 
 # both clock pins carry the scan clock
@@ -60,9 +61,9 @@ set_output_delay {*}$fabric -max $budget $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # The register request and acknowledge keep their functional bound of one
-# core period with no hold check: the shift clock reaches both domains, but
-# the crossing's flops load their scan input in this mode.
-set_max_delay 1176 -ignore_clock_latency -from [get_pins ahb_slave.x*/CLK] -to [get_clocks clk]
+# core period of the grade with no hold check: the shift clock reaches both
+# domains, but the crossing's flops load their scan input in this mode.
+set_max_delay $core_period -ignore_clock_latency -from [get_pins ahb_slave.x*/CLK] -to [get_clocks clk]
 set_false_path -hold -from [get_pins ahb_slave.x*/CLK] -to [get_clocks clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_pins regs.x*/CLK] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_pins regs.x*/CLK] -to [get_clocks hclk]
 set_false_path -hold -from [get_pins regs.x*/CLK] -to [get_clocks hclk]

@@ -180,7 +180,7 @@ $(FLOW_OUT)/synth.v: $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	yosys -q -l $(FLOW_LOGS)/synth.log -c flow/synth.tcl
 
-$(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/synth.v $(FLOW_SDC) constraints/func.sdc flow/floorplan.tcl flow/scan.tcl \
+$(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/synth.v $(FLOW_SDC) constraints/func.sdc constraints/speed_grade.sdc flow/floorplan.tcl flow/scan.tcl \
   flow/platform.tcl
 	$(call openroad_run,floorplan)
 
@@ -267,7 +267,8 @@ views:
 	$(call views_run,abstract,abstract)
 	VIEW_MODE=func $(call views_run,sdc_func,sdc)
 	VIEW_MODE=shift $(call views_run,sdc_shift,sdc)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_DIR)/$(DESIGN_TOP)_model.sdc
+	awk '/^source .*speed_grade.sdc/ { while ((getline line < "constraints/speed_grade.sdc") > 0) print line; next } !/^set_driving_cell/' \
+	  constraints/func.sdc > $(VIEWS_DIR)/$(DESIGN_TOP)_model.sdc
 	VIEW_CORNER=ss VIEW_LIBERTY="$(LIB_SLOW)" $(call views_run,model_ss,model)
 	VIEW_CORNER=tt VIEW_LIBERTY="$(LIB_TYPICAL)" $(call views_run,model_tt,model)
 	VIEW_CORNER=ff VIEW_LIBERTY="$(LIB_FAST)" $(call views_run,model_ff,model)
@@ -277,7 +278,7 @@ pin-order:
 	@mkdir -p $(FLOW_LOGS)
 	openroad -no_init -no_splash -exit -log $(FLOW_LOGS)/pin_order.log scripts/pin_order.tcl
 
-# speed grades: func.sdc sets the period and port budgets of each, and a grade
+# speed grades: speed_grade.sdc sets the period and port budgets of each, and a grade
 # other than the product's 850 MHz may change settings in its own file
 export SPEED_GRADE ?= 850mhz
 ifneq ($(SPEED_GRADE),850mhz)

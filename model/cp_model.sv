@@ -150,6 +150,7 @@ package cp_model_pkg;
     bit [31:0] open_words[$];
     bit rptr_other_valid;
     int rptr_other;
+    bit port_open;
     cp_item expected[$];
 
     function new(int number);
@@ -801,19 +802,23 @@ package cp_model_pkg;
       return describe(contexts[k].expected[0]);
     endfunction
 
-    // a dropped context may stop at any packet boundary
+    // A disabled context may stop anywhere, also inside a packet, but a
+    // micro-engine packet that it has opened on the port must be closed.
     function string settle_cut();
       string problem = "";
       for (int k = 0; k < CONTEXTS; k++) begin
         cp_context c = contexts[k];
-        if (c.cut_ok && c.expected.size() > 0) begin
-          if (!c.expected[0].first)
-            problem = $sformatf("context %0d stopped inside a packet after its enable was cleared; next expected %s", k, head(k));
-          c.expected.delete();
-        end
+        if (c.cut_ok && c.port_open)
+          problem = $sformatf("context %0d left a micro-engine packet open after its enable was cleared; next expected %s", k, head(k));
+        if (c.cut_ok) c.expected.delete();
         c.cut_ok = 0;
       end
       return problem;
+    endfunction
+
+    // the beat that closes a packet cut by a disable
+    function bit closing_beat(int k, beat_event_t b);
+      return contexts[k].cut_ok && contexts[k].port_open && b.abort && b.eop && !b.sop && b.dwords == 0;
     endfunction
 
     function cp_record record(int phase);
@@ -871,12 +876,22 @@ package cp_model_pkg;
 
     function string try_order(int beat_position, bit commit);
       int used[CONTEXTS];
+      bit closed[CONTEXTS];
       int pair_ctx = -1;
       cp_item pair_item;
       int writes = pending_writes.size();
-      for (int k = 0; k < CONTEXTS; k++) used[k] = 0;
+      for (int k = 0; k < CONTEXTS; k++) begin
+        used[k] = 0;
+        closed[k] = 0;
+      end
       for (int e = 0; e <= writes; e++) begin
-        if (e == beat_position && pending_beat.valid) begin
+        if (e == beat_position && pending_beat.valid && pending_beat.context_id < CONTEXTS &&
+            closing_beat(pending_beat.context_id, pending_beat) && used[pending_beat.context_id] == 0) begin
+          if (pending_beat.accepted) begin
+            closed[pending_beat.context_id] = 1;
+            if (commit) beats_seen++;
+          end
+        end else if (e == beat_position && pending_beat.valid) begin
           int k = pending_beat.context_id;
           cp_item item;
           string problem;
@@ -895,6 +910,7 @@ package cp_model_pkg;
           if (pending_beat.accepted) begin
             used[k]++;
             if (commit) begin
+              contexts[k].port_open = !pending_beat.eop;
               beats_seen++;
               if (item.phase > 0) begin
                 cp_record log = record(item.phase);
@@ -955,6 +971,10 @@ package cp_model_pkg;
         for (int k = 0; k < CONTEXTS; k++) begin
           cp_context c = contexts[k];
           for (int i = 0; i < used[k]; i++) void'(c.expected.pop_front());
+          if (closed[k]) begin
+            c.expected.delete();
+            c.port_open = 0;
+          end
         end
       end
       return "";

@@ -26,6 +26,7 @@ module cp_fetcher #(
   output logic [NUM_CONTEXTS-1:0][15:0]      ring_rptr,
 
   input  logic [NUM_STREAMS-1:0]             stream_flush,
+  input  logic [NUM_STREAMS-1:0]             stream_stop,
   input  logic [1:0]                         buffer_start,
   input  logic [34:0]                        buffer_base,
   input  logic [19:0]                        buffer_size,
@@ -215,7 +216,7 @@ module cp_fetcher #(
         next_lines <= '0;
         hold <= 1'b1;
       end else begin
-        next_lines <= bursts_in_flight[4] ? 3'd0 : burst_lines;
+        next_lines <= bursts_in_flight[4] || stream_stop[s] ? 3'd0 : burst_lines;
         hold <= pick_now[s] || selected[s] || stream_flush[s] || starting;
       end
     end
@@ -422,15 +423,15 @@ module cp_fetcher #(
     end
   end
 
-  // a pick waits for the address register, and a flush or a buffer start of
-  // its stream drops it
+  // a pick waits for the address register, and a flush, a stop or a buffer
+  // start of its stream drops it
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : issue
     localparam bit IS_BUFFER = s == 1 || s == 2;
     localparam int LEVEL = IS_BUFFER ? s - 1 : 0;
 
     logic restart;
 
-    assign restart = stream_flush[s] || (IS_BUFFER && buffer_start[LEVEL]);
+    assign restart = stream_flush[s] || stream_stop[s] || (IS_BUFFER && buffer_start[LEVEL]);
     assign issue_due[s] = selected[s] && issue_slot;
     assign issue_stream[s] = issue_due[s] && !restart;
     assign selected_next[s] = (pick_now[s] || (selected[s] && !issue_slot)) && !restart;

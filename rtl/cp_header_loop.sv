@@ -219,10 +219,11 @@ module cp_header_loop #(
   assign splitter_clean = (splitter_holds & context_select) == '0;
   assign packer_clean = (packer_busy & context_select) == '0;
 
-  // A context that waits gives way at the packet boundary. The decision uses
-  // registered state only, so it stays off the offset loop. The starved flag
-  // of the queue is taken a cycle late, which can move a yield by a cycle, so
-  // that the queue flags from across the die stay off the loop as well.
+  // A context that waits gives way at the packet boundary, and a disabled one
+  // leaves at once, inside a packet too. The decision uses registered state
+  // only, so it stays off the offset loop. The starved flag of the queue is
+  // taken a cycle late, which can move a yield by a cycle, so that the queue
+  // flags from across the die stay off the loop as well.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       starved <= 1'b0;
@@ -231,7 +232,7 @@ module cp_header_loop #(
     end
   end
 
-  assign forced_leave = header_mode && (!context_enable || (other_ready && !(in_buffer && buffer_left == '0) && (quantum_expired || stall_cycles == 4'd15 || (stall_cycles != 4'd0 && starved))));
+  assign forced_leave = loaded && (!context_enable || (state == HEADER && other_ready && !(in_buffer && buffer_left == '0) && (quantum_expired || stall_cycles == 4'd15 || (stall_cycles != 4'd0 && starved))));
 
   cp_header_step step (
     .loaded                (loaded),
@@ -379,11 +380,12 @@ module cp_header_loop #(
   assign read_now = read_intent && (queue_unread & stream) != '0;
   assign read_stream = stream;
 
-  // the next context's first line is read into the staging register in a
+  // The next context's first line is read into the staging register in a
   // read slot that the active stream leaves free, so that a switch takes it
-  // straight into the window.
+  // straight into the window. An idle parser reads it in the slot of the
+  // load, and the line then goes to the window.
   assign stage_mismatch = stage_valid && !stage_granted;
-  assign stage_intent = read_phase && loaded && stage_available && !stage_valid && !(capture_pending && capture_to_stage);
+  assign stage_intent = read_phase && stage_available && !stage_valid && !(capture_pending && capture_to_stage);
   assign stage_read = stage_intent && !read_now && (queue_unread & load_stream) != '0;
   assign stage_capture = capture_pending && capture_to_stage && capture_granted && !(!loaded && load);
   assign stage_capture_drop = capture_pending && capture_to_stage && !stage_capture && !start_capture;
@@ -421,7 +423,7 @@ module cp_header_loop #(
       capture_stream <= '0;
     end else begin
       capture_pending <= read_now || stage_read;
-      capture_to_stage <= stage_read;
+      capture_to_stage <= stage_read && loaded;
       capture_stream <= stage_read ? load_stream : stream;
     end
   end

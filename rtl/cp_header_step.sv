@@ -163,7 +163,16 @@ module cp_header_step (
       consumed = header.length_low;
       beat_valid = fast_me;
     end else if (forced_leave) begin
-      leave = 1'b1;
+      // a micro-engine packet open on the port is closed with an empty beat
+      if (loaded && state == BODY_ME && !body_first) begin
+        beat_dwords = 4'd0;
+        beat_sop = 1'b0;
+        beat_abort = 1'b1;
+        beat_valid = beat_ready;
+        leave = beat_ready;
+      end else begin
+        leave = 1'b1;
+      end
     end else if (header_mode) begin
       if (buffer_end) begin
         progress = 1'b1;
@@ -340,7 +349,20 @@ module cp_header_step (
       end else if (body_first && stale_line) begin
         reload = 1'b1;
       end else if (body_first && slot_valid[0] && line_extends && (slot_valid[1] || capture_pending)) begin
+        // The lines behind the header line were read too early and are read
+        // again, while the first pair leaves. A pair that ends the line
+        // reloads the window instead.
         discard = 1'b1;
+        if (!slot_error && pair_ready) begin
+          pair_valid = register_step == 4'd2 ? 2'b11 : 2'b01;
+          remaining_next = remaining - {29'd0, register_step};
+          register_address_next = register_address + {12'd0, register_step};
+          offset_next = offset + register_step[2:0];
+          shift = {1'b0, offset} + register_step == 4'd8;
+          consumed = register_step;
+          discard = !shift;
+          reload = shift;
+        end
       end else if (slot_valid[0] && !slot_error) begin
         if (pair_ready) begin
           pair_valid = register_step == 4'd2 ? 2'b11 : 2'b01;

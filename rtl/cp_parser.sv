@@ -185,6 +185,7 @@ module cp_parser #(
   logic arvalid_held;
   logic rready_phase;
   logic [NUM_STREAMS-1:0] stream_flush;
+  logic [NUM_STREAMS-1:0] stream_stop;
   logic [1:0] buffer_start;
   logic [34:0] buffer_base;
   logic [19:0] buffer_size;
@@ -234,6 +235,7 @@ module cp_parser #(
     .ring_wptr           (ring_wptr),
     .ring_rptr           (ring_rptr),
     .stream_flush        (stream_flush),
+    .stream_stop         (stream_stop),
     .buffer_start        (buffer_start),
     .buffer_base         (buffer_base),
     .buffer_size         (buffer_size),
@@ -361,6 +363,7 @@ module cp_parser #(
     .predicate_skip       (predicate_skip),
     .context_flush        (context_flush),
     .stream_flush         (stream_flush),
+    .stream_stop          (stream_stop),
     .buffer_start         (buffer_start),
     .buffer_base          (buffer_base),
     .buffer_size          (buffer_size),

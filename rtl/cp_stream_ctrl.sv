@@ -49,6 +49,7 @@ module cp_stream_ctrl #(
 
   // fetcher and queues
   output logic [NUM_STREAMS-1:0]             stream_flush,
+  output logic [NUM_STREAMS-1:0]             stream_stop,
   output logic [1:0]                         buffer_start,
   output logic [34:0]                        buffer_base,
   output logic [19:0]                        buffer_size,
@@ -192,6 +193,24 @@ module cp_stream_ctrl #(
     end
   end
 
+  // A context that is disabled while the parser holds it stays stopped until
+  // the parser has left it, and is emptied in the cycle after, so that an
+  // enable set again in the meantime never resumes the cut packet.
+  logic [NUM_CONTEXTS-1:0] held;
+  logic [NUM_CONTEXTS-1:0] stopping;
+  logic [NUM_CONTEXTS-1:0] context_run;
+
+  assign held = loaded ? active_select : '0;
+  assign context_run = context_enable & ~stopping;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stopping <= '0;
+    end else begin
+      stopping <= (stopping | ~context_enable) & held;
+    end
+  end
+
   // A pending skip is marked by a flag of its own, so that a grant clears
   // one flop per context.
   for (genvar c = 0; c < NUM_CONTEXTS; c++) begin : skip_state
@@ -214,9 +233,9 @@ module cp_stream_ctrl #(
       assign context_stream[c] = NUM_STREAMS'(1) << (c + 2);
       assign buffer_done[c] = 1'b0;
     end
-    assign runnable[c] = clear_done && context_enable[c] && !halted[c] && !waiting_now[c] && ((queue_filled & context_stream[c]) != '0 || buffer_done[c]);
+    assign runnable[c] = clear_done && context_run[c] && !halted[c] && !waiting_now[c] && ((queue_filled & context_stream[c]) != '0 || buffer_done[c]);
     assign ready[c] = runnable[c] && !(loaded && active_select[c]);
-    assign context_flush[c] = !context_enable[c] && !(loaded && active_select[c]);
+    assign context_flush[c] = !context_run[c] && !held[c];
   end
 
   // The parser asks only while it is loaded, so the loaded term drops out.
@@ -234,7 +253,7 @@ module cp_stream_ctrl #(
     end else begin : compute
       assign filled_saved = queue_filled[c+2];
     end
-    assign runnable_saved[c] = clear_done && context_enable[c] && !halted_saved[c] && !waiting[c] && filled_saved;
+    assign runnable_saved[c] = clear_done && context_run[c] && !halted_saved[c] && !waiting[c] && filled_saved;
   end
 
   assign other_ready = (runnable_saved & ~active_select) != '0;
@@ -245,7 +264,7 @@ module cp_stream_ctrl #(
       assert (!(store_valid && loaded && quantum != '0));
     end
   end
-  assign active_enable = (context_enable & active_select) != '0;
+  assign active_enable = (context_run & active_select) != '0;
   assign quantum_expired = quantum[8];
 
   // the offset and buffer count of each context's current stream, formed
@@ -372,16 +391,18 @@ module cp_stream_ctrl #(
   assign buffer_start[1] = store_call && level == 2'd1;
   assign returned_stream = store_return ? store_stream : '0;
 
-  // disabled contexts are emptied, and a finished buffer is dropped
+  // disabled contexts are emptied once the parser has left them, and their
+  // fetches stop at once; a finished buffer is dropped
   always_comb begin
     stream_flush = '0;
+    stream_stop = '0;
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      if (context_flush[c]) begin
-        if (c == 0) begin
-          stream_flush[2:0] = 3'b111;
-        end else begin
-          stream_flush[c+2] = 1'b1;
-        end
+      if (c == 0) begin
+        stream_flush[2:0] = {3{context_flush[c]}};
+        stream_stop[2:0] = {3{!context_run[c]}};
+      end else begin
+        stream_flush[c+2] = context_flush[c];
+        stream_stop[c+2] = !context_run[c];
       end
     end
     stream_flush = stream_flush | returned_stream;

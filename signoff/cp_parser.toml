@@ -18,6 +18,7 @@ vars = { SPEED_GRADE = "850mhz" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { SPEED_GRADE = "850mhz" }
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -19,6 +19,7 @@ vars = { SPEED_GRADE = "1ghz" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { SPEED_GRADE = "1ghz" }
 
 [[macro]]
 name = "fakeram7_64x256"
