@@ -6,7 +6,7 @@ command processor. This manual gives everything that is seen at its ports and
 registers. The internal structure is in the specification.
 
 The only parameter is ``NUM_COMPUTE``, the number of compute rings (1 to 3,
-built with 2). Contexts are numbered 0 (graphics) and 1 to ``NUM_COMPUTE``
+built with 3). Contexts are numbered 0 (graphics) and 1 to ``NUM_COMPUTE``
 (compute ring 0 and onwards). Streams are numbered 0 (graphics ring), 1 (first
 indirect level), 2 (second indirect level) and 3 onwards (compute rings).
 
@@ -85,8 +85,8 @@ An address phase is taken when ``ahb_hsel``, ``ahb_hready`` and
 transfer whose ``ahb_hsize`` is not 2 or whose ``ahb_haddr[1:0]`` is not 0 gets
 an ERROR response and has no effect. An ERROR response takes two cycles, the
 first with ``ahb_hreadyout`` 0 and both with ``ahb_hresp`` 1, as AHB-Lite
-requires. Every legal transfer to a register inside the core crosses to
-``clk`` and takes wait states until the core has answered. ``ahb_hrdata`` is
+requires. Every legal transfer, whatever its address, crosses to ``clk`` and
+takes wait states until the core has answered. ``ahb_hrdata`` is
 valid only in the last cycle of a read's data phase. Out of reset
 ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
 
@@ -133,7 +133,7 @@ port              dir   width meaning
 ``me_dwords``     out   4     valid dwords in the beat, 0 to 8, from dword 0
 ``me_sop``        out   1     first beat of a packet
 ``me_eop``        out   1     last beat of a packet
-``me_abort``      out   1     the packet is cut short by an error, with ``me_eop``
+``me_abort``      out   1     the packet is cut short, with ``me_eop``
 ``me_ctx``        out   2     context of the packet
 ================= ===== ===== =============================================
 
@@ -148,7 +148,8 @@ is 1. Dwords above ``me_dwords`` are 0.
 A packet cut short by an AXI error ends with a beat that has ``me_eop`` and
 ``me_abort`` set. That beat holds the dwords of the packet before the first
 dword of the failed AXI beat that were not already sent in full beats, so
-``me_dwords`` is 0 to 7 there. ``me_dwords`` is 0 only in such a beat.
+``me_dwords`` is 0 to 7 there. A packet cut by a disable (see CP_CTRL) ends
+with such a beat with no dwords. ``me_dwords`` is 0 only in such a beat.
 
 Ordering between the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,16 +164,18 @@ order with each other:
 * A register write is not sent before the last beat of every older
   micro-engine packet of the same context has been accepted.
 
-Between contexts the order on either port is free.
+In either case both may happen in the same cycle. Between contexts the order
+on either port is free.
 
 Registers
 ---------
 
 Registers are 32 bits wide at word-aligned byte addresses on the AHB-Lite
 port. A bit marked reserved reads 0 and ignores writes. An address that no row
-below names reads 0 and ignores writes, with an OKAY response. Every register
-is reset by ``rst_n`` to the value given. Fields are read-write (RW), read-only
-(RO) or write 1 to clear (W1C).
+below names reads 0 and ignores writes, with an OKAY response. A write to a
+read-only register outside the shadow window is ignored, with an OKAY
+response. Every register is reset by ``rst_n`` to the value given. Fields are
+read-write (RW), read-only (RO) or write 1 to clear (W1C).
 
 =================== ========= =========================================
 name                address   function
@@ -220,13 +223,20 @@ parser, so software must change it only while ``CP_STATUS.IDLE`` reads 0xF,
 and a context that is busy at a change may take each type-3 header with a
 count of 0x3FFF under either setting until it is next idle.
 
-A context that is disabled is not granted. Clearing an enable bit while its
-context is busy stops the context at its next packet boundary. While an enable
-bit is 0, the ring's read pointer and fetch position are held at 0, the
-context's indirect-buffer state is cleared, and its prefetch queues are
-emptied. Software programs ``RING_BASE``, ``RING_BASEH`` and ``RING_SIZE``
-while the enable is 0, writes ``RING_WPTR`` to 0, sets the enable, and then
-rings the doorbell by writing ``RING_WPTR``.
+A context that is disabled is not granted. Clearing an enable bit stops its
+context within a few cycles, inside a packet if need be, and the other
+contexts are granted again. The packet that the disable cuts sends nothing
+more. Its remaining register writes are dropped, and a micro-engine packet of
+which beats have been sent is closed by a beat with ``me_eop`` and
+``me_abort`` and no dwords, as soon as ``me_ready`` allows. No burst is
+issued for the context once the write that clears the enable has completed.
+Once the context has stopped, and while its enable bit is 0, the ring's read
+pointer and fetch position are 0, the context's indirect-buffer state is
+cleared, and its prefetch queues are empty. Software programs ``RING_BASE``,
+``RING_BASEH`` and ``RING_SIZE`` while the enable is 0, writes ``RING_WPTR``
+to 0, sets the enable, and then rings the doorbell by writing ``RING_WPTR``.
+It may start as soon as the write that clears the enable has completed, and
+the new ring is then parsed from its first dword.
 
 CP_STATUS (RO)
 ~~~~~~~~~~~~~~
@@ -254,7 +264,7 @@ bit   field           set by
 0     ``AXI``         an AXI read response of SLVERR or DECERR
 1     ``ILLEGAL``     a type-1 header, or a handled type-3 packet with a
                       count that its opcode does not allow
-2     ``NESTING``     an INDIRECT_BUFFER packet in the second indirect level
+2     ``NESTING``     an IB packet in the second indirect level
                       or in a compute ring
 3     ``PARITY``      a shadow read with a parity error
 4     ``CREDIT``      a credit return dropped because the pool was full
@@ -262,9 +272,12 @@ bit   field           set by
                       of its indirect buffer
 ===== =============== ================================================
 
-Each bit stays set until software writes 1 to it. ``CP_ERROR_INFO``,
+Each bit stays set until software writes 1 to it. An error raised while a
+write that clears its bit is on its way to the core may be cleared by it.
+One raised after the write's response stays set. ``CP_ERROR_INFO``,
 ``CP_ERROR_ADDR`` and ``CP_ERROR_ADDRH`` capture the first AXI error while
-``CP_ERROR.AXI`` is 0, and keep it until the bit is cleared.
+``CP_ERROR.AXI`` is 0, and keep it until they capture the next error after
+the bit is cleared.
 
 CP_ERROR_INFO (RO)
 ~~~~~~~~~~~~~~~~~~
@@ -330,8 +343,10 @@ A read at 0x2000 + 4\ *i* returns the shadow of context register 0xA000 +
 *i*, at 0x3000 + 4\ *i* that of persistent register 0x2C00 + *i*, and at
 0x3400 + 4\ *i* that of uconfig register 0xC000 + *i*. Every shadow is 0
 after the clear that follows each release of ``rst_n``. A read waits until
-that clear has finished. A write to the window gets an ERROR response and has
-no effect.
+that clear has finished. A read also waits while the splitter writes its
+bank, so a read in the persistent or uconfig range can wait for a whole
+register-write body to either range sent at full rate. A write to the window
+gets an ERROR response and has no effect.
 
 A read with a parity error returns the stored data with an ERROR response
 and sets ``CP_ERROR.PARITY``.
@@ -365,21 +380,23 @@ A type-0 packet's addresses count modulo 2\ :sup:`16`.
 
 Type-3 opcodes handled inside the block:
 
-========== ======= ====== ===================================================
+========== ======= ====== ========================================================
 name       opcode  count  body
-========== ======= ====== ===================================================
+========== ======= ====== ========================================================
 NOP        0x10    any    ignored
 SET_PRED   0x20    5      address low, address high, mask low, mask high,
                           reference low, reference high
-COND_EXEC  0x22    6      as SET_PRED, then the skip length in dwords
-IB         0x3F    2      address bits 31:5, address bits 39:32, size in dwords
+COND_EXEC  0x22    6      as SET_PRED, then the skip length in dwords, bits 31:0
+IB         0x3F    2      address bits 31:5 in bits 31:5, address bits 39:32
+                          in bits 7:0, size in dwords in bits 19:0
 SET_CTX    0x69    any    register offset, then data
 SET_SH     0x76    any    register offset, then data
 SET_UCFG   0x79    any    register offset, then data
-========== ======= ====== ===================================================
+========== ======= ====== ========================================================
 
 Every other type-3 packet leaves whole on the micro-engine port, header
-included. A handled opcode with another count is an ``ILLEGAL`` error.
+included. A handled opcode with another count is an ``ILLEGAL`` error. Body
+bits that this table and the text below do not name are ignored.
 
 When ``CP_CTRL.FILL_EN`` is 1 (revision B), a type-3 header whose count is
 0x3FFF is a filler before its opcode, count and bit 0 are looked at, so it
@@ -404,9 +421,9 @@ the low dword of the value. The 64-bit compare uses both dwords, with the
 high mask and reference.
 
 SET_PRED sets the context's predicate flag to the result. The flag is 1 after
-reset. A type-3 packet with bit 0 of its header set is skipped whole when its
-context's flag is 0, whatever its opcode and count, and handled as usual when
-the flag is 1.
+reset. A disable leaves the flag as it is. A type-3 packet with bit 0 of its
+header set is skipped whole when its context's flag is 0, whatever its opcode
+and count, and handled as usual when the flag is 1.
 
 COND_EXEC leaves the flag alone. When its compare is false, the skip length
 dwords that follow the packet are skipped. They need not be whole packets:
@@ -426,13 +443,20 @@ Indirect buffers
 An IB packet in the graphics ring calls the first indirect level, and one in
 the first level calls the second. The buffer starts at the 32-byte aligned
 address that the first two body dwords give and holds the number of dwords
-that the third body dword gives in bits 19 to 0. A size of 0 calls nothing,
-and parsing goes on after the packet.
+that the third body dword gives. A size of 0 calls nothing, and parsing goes
+on after the packet.
 When the parser reaches the end of the buffer, it returns to the dword after
 the IB packet in the caller. An IB packet in the second level or in a compute
 ring is a ``NESTING`` error. A packet, or a COND_EXEC skip, that runs past the
-end of its buffer is an ``OVERRUN`` error. In a ring, a packet that is not
-complete before ``RING_WPTR`` waits for the driver to write more.
+end of its buffer is an ``OVERRUN`` error.
+
+In a ring, a packet that is not complete before ``RING_WPTR`` waits for the
+driver to write more. Until the packet starts, it waits at its header and
+other contexts may run. Once it has started, the other contexts wait with it.
+A type-0 packet, a NOP, a micro-engine packet of more than one beat and a
+packet that is skipped start with the header alone. A range write also needs
+its offset dword, and SET_PRED, COND_EXEC, IB and a one-beat micro-engine
+packet need the whole packet.
 
 Errors
 ~~~~~~
@@ -455,8 +479,13 @@ its ``HALTED`` bit. The other contexts run on.
   predicate fetch halts its context at the SET_PRED or COND_EXEC packet. A
   failed beat that the parser never reaches records the error and halts
   nothing, and so does a failed beat for a stream that was emptied because its
-  context was disabled, which is not recorded at all.
+  context was disabled, which is not recorded at all. A failed predicate
+  fetch whose context was disabled while the value was on its way is
+  recorded and halts nothing.
 * ``PARITY`` and ``CREDIT`` halt nothing.
+
+A packet that is more than one of these errors sets only the first of
+``ILLEGAL``, ``OVERRUN`` and ``NESTING``.
 
 Resets
 ------
@@ -472,8 +501,9 @@ values at the first ``clk`` edge after ``rst_n`` falls, and the core leaves
 reset at the fourth rising edge of ``clk`` after ``rst_n`` rises. The AXI
 interconnect, the spine and the micro-engine are reset with the core, so no
 transfer is open on these ports across a core reset. After ``rst_n`` rises,
-every register holds its reset value, every context is disabled, and the
-shadow clear takes 256 cycles.
+every register holds its reset value and every context is disabled. The
+shadow clear takes the 256 cycles from the core leaving reset, and
+``CP_STATUS.CLEAR_DONE`` then reads 1.
 
 While ``hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, and no
 transfer is taken. Both reach these values at the first ``hclk`` edge after
@@ -483,13 +513,16 @@ must start no transfer before the third rising edge of ``hclk`` after
 
 Cut accesses:
 
-* Every AHB transfer to the core gets an ERROR response while the core is held
-  in reset or has not finished coming out of it.
+* Every AHB transfer, whatever its address, gets an ERROR response while the
+  core is held in reset or has not finished coming out of it.
 * A transfer that is waiting for the core when ``rst_n`` falls completes with
-  an ERROR response. A write may or may not have taken effect, but the
+  an ERROR response. A transfer that the core answered before ``rst_n`` fell
+  may instead complete with that answer, up to the third rising edge of
+  ``hclk`` after the fall. A write may or may not have taken effect, but the
   register is at its reset value after ``rst_n`` rises.
 * A transfer that is in progress when ``hresetn`` falls is dropped. A write may
   or may not take effect in the core, and is never applied to any other
-  register. A read has no effect.
+  register. A read has no effect, except that a shadow read with a parity
+  error may still set ``CP_ERROR.PARITY``.
 * Neither reset alone changes state in the other domain, apart from these
   outcomes.

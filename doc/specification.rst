@@ -97,7 +97,9 @@ long ago the window's lines were read from the queue. If a pair would leave
 more than 8 cycles after its line was read, because fillers, a predicate
 wait or a stall came first, the window is reloaded from the release pointer,
 so that every register write reaches the pin at most 8 cycles after its
-queue read.
+queue read. Lines that were read behind the header line while the header was
+decoded are dropped and read again in time, and the first pair leaves in the
+same cycle.
 
 Micro-engine packets are packed into beats of eight dwords by
 ``cp_me_packer``, which has a skid buffer on ``me_ready``.
@@ -121,12 +123,22 @@ The graphics context is stream 0 with its two indirect levels, and each
 compute ring is a context of its own. ``cp_stream_ctrl`` grants the contexts
 round-robin and changes the context only at a packet boundary. A context keeps
 the grant for a quantum of 256 cycles, or until it has to wait for an empty
-queue, an indirect-buffer fetch, a predicate fetch or backpressure.
+queue, an indirect-buffer fetch, a predicate fetch or backpressure. A context
+that waits inside a packet that has started keeps the grant, and the other
+contexts wait with it.
+
+A disabled context leaves the parser at once, inside a packet if need be
+(interface manual, CP_CTRL), and its trackers issue no further burst. Its
+queues and trackers are emptied in the cycle after the parser has left it.
+Until then the context stays stopped, even if its enable is set again, so
+that a cut packet is never resumed and reprogrammed ring registers never
+steer it.
 
 While a context runs, the first line of the context to be granted next is read
 into a staging register, in a read slot that the active stream leaves free.
-The register holds one line. At a switch the staged line enters the window at
-once, and the next line of the new stream is read in the next read slot, one
+The register holds one line. An idle parser reads the granted context's line
+in the first read slot from the cycle of the load, straight into the window. At a switch the
+staged line enters the window at once, and the next line of the new stream is read in the next read slot, one
 or two cycles after the switch depending on the read phase. That line can be
 used two cycles after its read. A switch at the end of a quantum therefore
 costs 1 to 4 cycles in which no header is taken. The cycle of the switch is
@@ -181,8 +193,9 @@ write goes in the next cycle. Writes outside the ranges are sent without a
 shadow.
 
 After every release of ``rst_n`` the splitter clears all six banks in
-parallel to zero with good parity, in 256 cycles. The parser and shadow reads
-wait until the clear is done.
+parallel to zero with good parity, in the 256 cycles from the core leaving
+reset. The parser and shadow reads wait until the clear is done. A shadow read
+also waits while the splitter writes its bank.
 
 The credit pool holds 16 credits. Writes are formed only within one packet,
 from consecutive addresses, and consecutive addresses always fall in different
@@ -220,8 +233,9 @@ side samples them, and each path is bounded by a maximum delay of one core
 period.
 
 Each domain sees the other's reset through a synchronizer. While the core is
-in reset, the slave answers every core access with ERROR, and it completes a
-pending access with ERROR when the core enters reset.
+in reset, the slave answers every access with ERROR, whatever its address. It
+completes a pending access with ERROR when the core enters reset, unless the
+core's answer reaches it first.
 
 Clocks and resets
 -----------------
