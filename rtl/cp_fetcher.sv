@@ -357,8 +357,9 @@ module cp_fetcher #(
     assign queue_fill[s] = beat_for_stream[s] && drop_count == 7'd0;
     assign fill_kept[s] = queue_fill[s] && !stream_flush[s];
 
+    // a stopped ring reads 0 until its flush, also when enabled again
     if (!IS_BUFFER) begin : ring_pointer
-      assign ring_rptr[RING] = read_pointer;
+      assign ring_rptr[RING] = stream_stop[s] ? '0 : read_pointer;
     end
   end
 
