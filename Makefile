@@ -56,10 +56,10 @@ revision-b-src: $(revision_b_src)/design.json
 revision-b-eco: $(revision_b_flow)/eco_revision_b.odb
 
 # The copy's limits are the checkout's, whose lock revision A's run compares.
-$(revision_b_src)/design.json: eco/revision_b.patch design.json $(shell find rtl model tb constraints signoff doc flow -type f)
+$(revision_b_src)/design.json: eco/revision_b.patch design.json $(shell find rtl model tb tests constraints signoff doc flow -type f)
 	rm -rf $(revision_b_src)
 	mkdir -p $(revision_b_src)
-	cp -r rtl model tb constraints signoff doc flow design.json $(revision_b_src)/
+	cp -r rtl model tb tests constraints signoff doc flow design.json $(revision_b_src)/
 	patch -d $(revision_b_src) -p1 --no-backup-if-mismatch < eco/revision_b.patch
 
 revision-b-bench: $(revision_b_src)/design.json

@@ -92,3 +92,11 @@ plusargs = ["+test=cut_packets +seed=1"]
 top = "cp_parser_tb"
 files = ["model/cp_model.sv", "tb/cp_stimulus_pkg.sv", "tb/cp_bench_pkg.sv", "tb/cp_axi_slave.sv", "tb/cp_spine.sv", "tb/cp_me_sink.sv", "tb/cp_ahb_master.sv", "tb/cp_parser_tb.sv"]
 plusargs = ["+test=all_streams +seed=1"]
+
+# a context disabled inside a packet and its ring programmed again at once,
+# and the register-bus latency of packets whose lines arrive while the parser
+# waits, each write measured from the earliest read slot of its line
+[[extra_bench]]
+top = "cp_stop_latency_tb"
+files = ["model/cp_model.sv", "tb/cp_stimulus_pkg.sv", "tests/cp_stop_latency_pkg.sv", "tests/cp_stop_latency_ports.sv", "tests/cp_stop_latency_tb.sv"]
+plusargs = ["+test=disable_partial +seed=1", "+test=disable_long +seed=2", "+test=regbus_latency +seed=3"]
