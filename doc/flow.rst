@@ -104,8 +104,8 @@ Speed grades
 
 The 1.0 GHz grade of revision A is built by ``make grade-1ghz`` into
 build/grade_1ghz. It runs the same stage rules with ``SPEED_GRADE=1ghz``,
-which selects the grade's period and port budgets in constraints/func.sdc
-and includes flow/grade_1ghz.mk after the product's settings, and with
+which selects the grade's period and port budgets in
+constraints/speed_grade.sdc for both modes and includes flow/grade_1ghz.mk after the product's settings, and with
 design_1ghz.json, which differs from design.json in the core clock alone
 and is generated from it (``make grade-design`` compares the two in ``make
 check``). The target then runs ``signoff run signoff/cp_parser_1ghz.toml``
