@@ -802,9 +802,8 @@ Both grades share one set of constraints. ``SPEED_GRADE`` selects the
 period and the budgets for the functional and the shift mode alike, so the
 crossings are bounded at the grade's period in both modes. The grade's flow
 settings differ from the product's only where its own settings file says so.
-The
-uncertainties (35 ps setup, 8 ps hold), the derates and every other limit
-are the same. Port registers must stay within 5% of the period of the mean
+The uncertainties (35 ps setup, 8 ps hold), the derates and every other
+limit are the same. Port registers must stay within 5% of the period of the mean
 arrival, 50 ps at 1.0 GHz.
 
 Gap at 1.0 GHz
