@@ -9,7 +9,7 @@ all: check
 include flow/flow.mk
 
 # landing checks: lock, sources, bench and mutants, then the flow through placement
-check: bench place early check-floorplan grade-design
+check: bench place early check-floorplan grade-design grade-early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
@@ -133,13 +133,18 @@ GRADE_DIR ?= build/grade_1ghz
 grade_flow := $(GRADE_DIR)/flow
 grade_make = $(MAKE) $(1) FLOW_OUT=$(grade_flow) SPEED_GRADE=1ghz DESIGN_JSON=design_1ghz.json
 
-.PHONY: grade-1ghz grade-1ghz-flow grade-1ghz-checks grade-1ghz-release grade-1ghz-views grade-design
+.PHONY: grade-1ghz grade-1ghz-flow grade-1ghz-checks grade-1ghz-release grade-1ghz-views grade-design grade-early
 
 design_1ghz.json: design.json
 	jq --indent 2 '.clocks[0].period_ns = 1.0 | .clocks[0].target_ns = 1.0' design.json > $@
 
 grade-design:
 	jq --indent 2 '.clocks[0].period_ns = 1.0 | .clocks[0].target_ns = 1.0' design.json | diff - design_1ghz.json
+
+# the grade's constraints in both modes against its limits, read on the
+# product's placed database, whose netlist is the grade's
+grade-early: $(FLOW_OUT)/placed.odb
+	signoff run signoff/cp_parser_1ghz.toml --early $(FLOW_OUT)/placed.odb --out $(SIGNOFF_OUT)/grade_early
 
 grade-1ghz-flow: grade-design
 	$(call grade_make,finish)

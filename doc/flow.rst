@@ -105,10 +105,13 @@ Speed grades
 The 1.0 GHz grade of revision A is built by ``make grade-1ghz`` into
 build/grade_1ghz. It runs the same stage rules with ``SPEED_GRADE=1ghz``,
 which selects the grade's period and port budgets in
-constraints/speed_grade.sdc for both modes and includes flow/grade_1ghz.mk after the product's settings, and with
-design_1ghz.json, which differs from design.json in the core clock alone
-and is generated from it (``make grade-design`` compares the two in ``make
-check``). The target then runs ``signoff run signoff/cp_parser_1ghz.toml``
+constraints/speed_grade.sdc for both modes and includes flow/grade_1ghz.mk
+after the product's settings, and with design_1ghz.json, which differs from
+design.json in the core clock alone and is generated from it (``make
+grade-design`` compares the two in ``make check``). ``make grade-early``,
+also part of ``make check``, holds the grade's constraints in both modes to
+its limits by ``signoff run --early`` on the product's placed database,
+whose netlist is the grade's. The target then runs ``signoff run signoff/cp_parser_1ghz.toml``
 and the project's scripts (scan shift, clock slew, layout check,
 four-state) on the grade's layout. ``make grade-1ghz-release`` and ``make
 grade-1ghz-views`` judge it for release and write its views and pin orders.

@@ -124,8 +124,10 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/cp_parser.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database,
-the floorplan check, and a comparison of design_1ghz.json with the file that
-design.json generates. `make signoff` rebuilds every result from a clean
+the floorplan check, a comparison of design_1ghz.json with the file that
+design.json generates, and `signoff run --early` of the 1.0 GHz grade's
+configuration on the product's placed database, which holds the grade's
+constraints in both modes to its limits. `make signoff` rebuilds every result from a clean
 checkout to GDS and runs the whole sign-off.
 
 `make release` then runs `signoff run --release` on each configuration on
