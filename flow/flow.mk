@@ -154,6 +154,9 @@ export ECO_VT_SETUP_MARGIN := 2
 export ECO_VT_HOLD_MARGIN := 2
 export ECO_VT_ROUNDS := 10
 export ECO_ROUTE_ATTEMPTS := 4
+export CLOCK_ECO_SLEW := 57
+export CLOCK_ECO_GAIN := 10
+export CLOCK_ECO_PORT_LATE := 50
 fill_cells := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS := $(addsuffix _ASAP7_75t_L,$(fill_cells)) $(addsuffix _ASAP7_75t_SL,$(fill_cells))
 export RC_RULES := $(KIT)/rcx_patterns.rules
@@ -202,7 +205,10 @@ $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/global_routed.odb flow/route.tcl
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_reroute.tcl
 	$(call openroad_run,eco)
 
-$(FLOW_OUT)/eco_vt.odb: $(FLOW_OUT)/eco.odb flow/eco_vt.tcl flow/extract.tcl
+$(FLOW_OUT)/eco_clock.odb: $(FLOW_OUT)/eco.odb flow/eco_clock.tcl flow/extract.tcl
+	$(call openroad_run,eco_clock)
+
+$(FLOW_OUT)/eco_vt.odb: $(FLOW_OUT)/eco_clock.odb flow/eco_vt.tcl flow/extract.tcl
 	$(call openroad_run,eco_vt)
 
 # The final views come from the ECO stage's last round; FINISH_FROM=routed
