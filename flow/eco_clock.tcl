@@ -85,20 +85,21 @@ set mean [expr {$total / max(1, [llength $clock_pins])}]
 set inputs [get_ports -filter "direction == input" {axi_* rb_* me_* scan_in*}]
 set outputs [get_ports -filter "direction == output" {axi_* rb_* me_* scan_out*}]
 set late 0
+set seen [dict create]
 set bypassed [dict create]
 foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
   if {[get_property $pin is_port]} {
     continue
   }
   set cell [get_full_name [get_cells -of_objects $pin]]
-  if {![dict exists $clocked $cell]} {
+  if {![dict exists $clocked $cell] || [dict exists $seen $cell]} {
     continue
   }
+  dict set seen $cell 1
   set clock_pin [dict get $clocked $cell]
   if {[get_property $clock_pin arrival_max_rise] <= $mean + $::env(CLOCK_ECO_PORT_LATE)} {
     continue
   }
-  dict set clocked $cell ""
   incr late
   set net [[sta::sta_to_db_pin $clock_pin] getNet]
   for {set level 0} {$level < 4} {incr level} {
