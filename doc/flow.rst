@@ -50,6 +50,10 @@ Stages
      - flow/eco.tcl, flow/extract.tcl, flow/eco_route.tcl,
        flow/eco_reroute.tcl
      - eco.odb
+   * - clock ECO round
+     -
+     - flow/eco_clock.tcl
+     - eco_clock.odb
    * - last ECO round
      -
      - flow/eco_vt.tcl
@@ -74,10 +78,27 @@ access point, the nets of that pin's cell lose their wires and the router
 runs again, up to four times. After that, flow/eco_reroute.tcl routes the
 whole legalized layout again from its guides.
 
+Clock ECO round
+---------------
+
+The tree stage judges clock nets and port-register arrivals on estimates.
+The clock round (flow/eco_clock.tcl) extracts the ECO layout and mends two
+kinds of clock miss on the routed wires:
+
+* a clock net whose slew at a load is over ``CLOCK_ECO_SLEW`` (57 ps at SS,
+  against 60) has its driver moved to the middle of its loads, when that
+  brings the farthest load at least ``CLOCK_ECO_GAIN`` (10 um) nearer,
+* a register on a port path that arrives more than ``CLOCK_ECO_PORT_LATE``
+  (50 ps) after the mean arrival of all registers loses the nearest buffer
+  of its clock path that drives one clock buffer alone.
+
+Every other cell is locked while the moved drivers are legalized, and the
+changed nets are rerouted as in the ECO stage.
+
 Last ECO round
 --------------
 
-The last round (flow/eco_vt.tcl) extracts the ECO layout and mends the paths
+The last round (flow/eco_vt.tcl) extracts the clock round's layout and mends the paths
 that still miss by changing the flavour of cells alone:
 
 * LVT to SLVT for setup,

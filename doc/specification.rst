@@ -480,6 +480,12 @@ AXI, register-bus and micro-engine ports alone gave 679 and left out
 ``queue[0].prefetch.release_register[3]``, the last flop of chain 5 and
 the earliest port register at 53.2 ps before the mean).
 
+The tree stage judges both on estimates, so the routed layout is checked
+again on its extraction before the last ECO round (flow/eco_clock.tcl). A
+port register more than 50 ps after the mean loses the nearest buffer of its
+clock path that drives one clock buffer alone, about 27 ps, and a clock net
+over 57 ps at a load has its driver moved to the middle of its loads.
+
 A clock gate whose registers spread over more than 100 um (half perimeter)
 is cloned for each group of them before the tree is built, and each copy is
 placed at its group's centre. The registers of five of the six trackers
