@@ -30,14 +30,10 @@ foreach net [$block getNets] {
   set worst 0
   set xs {}
   set ys {}
-  set buffers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
       continue
-    }
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend buffers [$iterm getInst]
     }
     set pin [sta::find_pin [string map {"\\\[" "\[" "\\\]" "\]"} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
     set worst [expr {max($worst, [get_property $pin slew_max])}]
@@ -65,24 +61,6 @@ foreach net [$block getNets] {
   utl::info FLW 802 "clock net [$net getName] reads [format %.1f $worst] ps; [$driver getName] moves to the middle of its loads,\
  its farthest load from [format %.1f [expr {double($reach_now) / $micron}]] to [format %.1f [expr {double($reach_after) / $micron}]] um"
   lappend moves [list $driver $centre_x $centre_y [$driver getPlacementStatus]]
-
-  # A clock buffer among the loads that stays farther than the reach from the
-  # moved driver comes nearer along the line between them, since a driver in
-  # the middle can still leave a load in a corner over the target: 65.0 ps
-  # at SS at 50 um on the load of run 34's moved driver.
-  set reach [expr {$::env(CLOCK_ECO_REACH) * $micron}]
-  foreach buffer $buffers {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$distance <= $reach || [$buffer getPlacementStatus] ni {PLACED FIRM}} {
-      continue
-    }
-    set share [expr {double($reach) / $distance}]
-    set new_x [expr {round($centre_x + ($x - $centre_x) * $share)}]
-    set new_y [expr {round($centre_y + ($y - $centre_y) * $share)}]
-    utl::info FLW 806 "[$buffer getName] moves from [format %.1f [expr {double($distance) / $micron}]] to $::env(CLOCK_ECO_REACH) um of its moved driver"
-    lappend moves [list $buffer $new_x $new_y [$buffer getPlacementStatus]]
-  }
 }
 
 global_route -start_incremental

@@ -156,7 +156,6 @@ export ECO_VT_ROUNDS := 10
 export ECO_ROUTE_ATTEMPTS := 4
 export CLOCK_ECO_SLEW := 57
 export CLOCK_ECO_GAIN := 10
-export CLOCK_ECO_REACH := 40
 export CLOCK_ECO_PORT_LATE := 50
 fill_cells := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS := $(addsuffix _ASAP7_75t_L,$(fill_cells)) $(addsuffix _ASAP7_75t_SL,$(fill_cells))
