@@ -383,3 +383,14 @@ DRC counts stay empty until routing is reached.
      -
      - placement -23.3 ps, tree stage -37.3 ps
      - r14_grade.rst
+   * - 34
+     - 78d2aa5, clock round f8e0ae7
+     - 3
+     - the mends of a disabled context and of the register-write latency, and the grade's shift bound; first sign-off failed clocks on port-register skew (66.5 ps) and the clock slew script on one trunk net (74.2 ps); the clock ECO round moved that net's driver and bypassed 14 buffers above the AXI capture registers, and sign-off passed with the slew script still over at one pin (65.0 ps)
+     - +7.6 final (-7.7 routed, -18.7 at global route as written)
+     - 0
+     - +6.4
+     - 0
+     - router 0; signoff drc passes
+     - 6,460 of cells in sign-off (58.6%), 57.4 of them spares
+     - r15_defects.rst
