@@ -238,3 +238,58 @@ IR drop VDD, VSS                  1.35%, 1.26%           1.34%, 1.25%
 
 The setup margin is as in run 30 and hold at FF is 2.5 ps less. The clock
 slew at one trunk pin is 6.9 ps worse, and it is the one miss.
+
+Revision B
+~~~~~~~~~~
+
+``make revision-b`` on run 34's final layout (6 threads) built revision B's
+metal change on the same spare cells as in run 30 and stopped at its clock
+slew script, the way make stops at a failing prerequisite, so its layout
+check and sign-off ran afterwards in the same clone (``make -k
+revision-b-check-layout revision-b-signoff FLOW_THREADS=12
+SIGNOFF_FLAGS=--record``):
+
+.. code-block:: text
+
+   FLW-0721 revision B: 0 cells added, 0 removed, 0 resized, 0 moved, 7 spares used
+   FLW-0720 0 router markers after routing the revision B nets (1 routing attempts)
+   FLW-0741 19 nets routed again, on layers (shapes): M1 (152) M2 (629) M3 (735) M4 (404) M5 (116) M6 (27) M7 (12) V1 (152) V2 (284) V3 (198) V4 (66) V5 (10) V6 (8)
+   FLW-0743 header loop offset, setup at the slow corner: slack 49.3 ps
+   cells added 0, removed 0, resized 0, moved 0
+   SCAN-SHIFT PASS
+   mode func, corner slow: worst clock slew 65.1 ps at clkbuf_4_5_0_clk/A, 1 of 7396 pins over the limit
+   CLOCK-SLEW FAIL
+   FAIL scan chains: lengths 692 693 692 693 692 694 692 693 101, 5642 of 5642 scan flops stitched
+   floorplan check: 1 failures
+   SIGNOFF PASS cp_parser_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=59.11 setup_slack_ns=0.007568 hold_slack_ns=0.006328 ... eco_cells_added_moved=0
+
+Revision B signs off: frozen 0 changes in base layers, clock tree, pins,
+pin order, outline and M8, M9, V7, V8; equivalence of 451 of 451 outputs,
+5,662 of 5,662 registers and 1,860 of 1,860 memory inputs; IR drop 1.36%
+on VDD and 1.27% on VSS; 59.1 mW.
+
+The new paths of the change have +502.6 ps of setup or more at SS and +22.1
+ps of hold or more at FF, and the header loop's offset loop +49.3 ps at SS
+(run 30: +86.8 ps). The clock slew miss is revision A's pin. The layout
+check fails on the chains' balance: the new register joins chain 5 between
+``regs.ring_wptr[7]`` and ``regs.enable_bits[1]``, which takes that chain
+from 693 to 694 flops while four chains hold 692, a spread of 2 where the
+check allows 1. The change chooses the chain by the nearest neighbours of
+the new register, not by length; both misses stand in signoff/pending.
+
+Failed or not run
+~~~~~~~~~~~~~~~~~
+
+* The clock slew script misses at one pin on both revisions (65.0 and 65.1
+  ps at SS), and revision B's layout check fails on the chains' balance.
+* Run 34 is not one uninterrupted ``make signoff``: the clone ran every
+  stage through the ECO stage on 78d2aa5 and the clock round, the last ECO
+  round, finishing, sign-off, the scripts and revision B again on the clock
+  round's commits, and revision B's layout check and sign-off after its
+  clock slew script had stopped ``make revision-b``.
+* ``make release``, the hand-off views and the pin orders were not run on
+  run 34. The 1.0 GHz grade was not rebuilt on the mended RTL.
+* The context-switch cost was not measured again (run 30: 1 to 4 cycles);
+  the change leaves the switch path alone except for the idle parser's read
+  in the slot of the load.

@@ -19,9 +19,13 @@ commits after it mend three defects: a disabled context was not stopped
 inside a packet, register writes could leave up to 15 cycles after their
 line's earliest read slot, and the 1.0 GHz grade's shift mode kept the 850
 MHz crossing bound. Each has a test that fails before the mend (record
-runs/r15_defects.rst). Run 34 lays the mended design out once, with revision
-B's metal change on it: revision A gives SIGNOFF PASS (28 checks) and passes the layout check, scan shift and four-state, and the clock slew script misses at one pin (65.0 ps against 60 at SS, signoff/pending). Revision B's run on this layout had not finished at this commit. The release 1.4 work on the 1.0 GHz grade
-(runs 31 to 33, runs/r14_grade.rst) stopped at global routing on the RTL
+runs/r15_defects.rst). Run 34 lays the mended design out once, with
+revision B's metal change on it. Both revisions give SIGNOFF PASS (28 checks
+each), scan shift and four-state pass, and revision A's layout check passes.
+The design is not fully signed off: the clock slew script misses at one
+trunk pin (65.0 ps against 60 at SS) on both revisions, and revision B's
+layout check fails on the scan chains' balance (both in signoff/pending).
+The release 1.4 work on the 1.0 GHz grade (runs 31 to 33, runs/r14_grade.rst) stopped at global routing on the RTL
 before these mends and is not signed off; revision B at 1.0 GHz is not part
 of it.
 
@@ -31,22 +35,22 @@ Revision B has its own configuration (signoff/cp_parser_eco.toml) and is a
 metal-only change on revision A's spare cells. An entry of n/a marks a target
 that does not apply to that revision or was not measured for it. The figures
 of earlier releases are in the records listed under Releases. Run 34's
-revision A figures come from its sign-off of commit f8e0ae7's flow
-(run 34, Run 34 in runs/r15_defects.rst).
+figures come from its sign-off of both revisions on the flow of commit
+f8e0ae7 (Run 34 in runs/r15_defects.rst).
 
 | target | required | 850 MHz, revision A (run 34) | 850 MHz, revision B (run 34) | 1.0 GHz grade | source |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | not finished | not built | run 34, sign-off |
-| core clock, final | setup and hold met at SS, TT and FF | setup +7.6 ps at SS (+168.0 ps at TT, +209.4 ps at FF); hold +6.4 ps at FF, +16.2 ps at TT, +24.8 ps at SS | not finished | not built | run 34, sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 28 checks passed | not built | run 34, sign-off |
+| core clock, final | setup and hold met at SS, TT and FF | setup +7.6 ps at SS (+168.0 ps at TT, +209.4 ps at FF); hold +6.4 ps at FF, +16.2 ps at TT, +24.8 ps at SS | setup +7.6 ps at SS, hold +6.3 ps at FF | not built | run 34, sign-off |
 | utilization | no bound | 58.6% final (6,460 um2 of cells, 47,620 cells) | as revision A | not built | run 34, sign-off |
-| frozen (revision B) | base layers (cells, places, fill), clock tree, pins, pin order, outline | n/a | not finished | not built | run 34, sign-off |
-| equivalence (revision B) | the resynthesized revision B RTL | n/a | not finished | not built | run 34, sign-off |
+| frozen (revision B) | base layers (cells, places, fill), clock tree, pins, pin order, outline | n/a | 0 changes each | not built | run 34, sign-off |
+| equivalence (revision B) | the resynthesized revision B RTL | n/a | 451 of 451 outputs, 5,662 of 5,662 registers, 1,860 of 1,860 memory inputs proved equal | not built | run 34, sign-off |
 | core clock, slow corner, placed | WNS no worse than -59 ps at 1176 ps (1.0 GHz: 5% of 1000 ps) | +7.6 ps (hold -4.0 ps at FF) | n/a | -34.2 ps (run 32, RTL before the mends) | run 34, run 32, flow |
 | core clock, slow corner, global route | no bound | -152.4 ps, TNS -32.7 ns before repair, -18.7 ps on one endpoint after its two repair passes | n/a | -168.9 ps, TNS -2.2 ns (run 32) | run 34, run 32, flow |
-| header loop (revision B) | one cycle at 850 MHz | n/a | not finished | not built | run 34, flow extraction |
-| layers (revision B) | metal only | n/a | not finished | not built | run 34, flow log and sign-off frozen |
-| cells (revision B) | at most 400 added or moved | n/a | not finished | not built | run 34, ECO count and sign-off goals |
-| header rate | at least 1.0 per cycle (revision B also with `FILL_EN` set and over all-ones headers) | 1.00 | not finished | not built | bench, run 34 (revision A: test=workload) |
+| header loop (revision B) | one cycle at 850 MHz | n/a | offset loop +49.3 ps at SS; new paths +502.6 ps setup or more and +22.1 ps hold or more | not built | run 34, flow extraction |
+| layers (revision B) | metal only | n/a | M1 to M7 and V1 to V6 touched; M8, M9, V7 and V8 unchanged | not built | run 34, flow log and sign-off frozen |
+| cells (revision B) | at most 400 added or moved | n/a | 0 added, 0 moved, 0 removed, 0 resized; 7 spares used; 19 nets routed again | not built | run 34, ECO count and sign-off goals |
+| header rate | at least 1.0 per cycle (revision B also with `FILL_EN` set and over all-ones headers) | 1.00 | 1.00, with `FILL_EN` set 1.00 and over all-ones headers 1.00 | not built | bench, run 34 (revision A: test=workload) |
 | payload rate | at least 4.0 dwords per cycle | 4.01 | n/a | not built | bench, test=workload, run 34 |
 | register-write rate | at least 2.0 per cycle | 2.00 | n/a | not built | bench, test=workload, run 34 |
 | register-bus latency | at most 8 cycles | 8 on the workload; 8 on every write of a header line at AXI latencies of 6 to 150 cycles, 6 to 8 on the first packet after an enable | n/a | not built | bench (test=workload) and extra bench (test=regbus_latency), run 34 |
@@ -57,15 +61,15 @@ revision A figures come from its sign-off of commit f8e0ae7's flow
 | outline | 1.4:1 at 54% starting utilization, die at most 32,600 um2 | die 212.72 x 153.08 um (32,563 um2) fixed; 54.1% at the floorplan | as revision A | not built | run 34 |
 | clock tree | register clock pins within 60 ps; port registers within 58.8 ps of the mean | register pins 31.9 ps at TT; port-register skew 54.8 ps at SS (0 of 694 over); mean insertion 356.9 ps at SS | n/a | not built | run 34 |
 | slew | 320 ps at every pin | passes at every corner and mode | n/a | not built | run 34 |
-| routing | clean, no router marker | router 0 markers; the ECO stage's 330 changed nets and the clock round's 6 nets 0 at their first attempt; signoff routing passes | not finished | not built | run 34 |
+| routing | clean, no router marker | router 0 markers; the ECO stage's 330 changed nets and the clock round's 6 nets 0 at their first attempt; signoff routing passes | 0 markers at the first attempt | not built | run 34 |
 | LVS | clean | passes (metal and vias traced to pins; the kit has no device deck) | n/a | not built | run 34 |
 | DRC | no class beyond a stock block's | passes | n/a | not built | run 34 |
-| static IR drop | within 3% per rail | 1.34% on VDD, 1.25% on VSS | not finished | not built | run 34 |
-| power | at most 70.0 mW on the workload at TT | 59.2 mW, an estimate on the memories' typical-only models | not finished | not built | run 34 |
-| spare cells | groups within 40 um of every cell and 20 um of every cell of the fence | 41 groups, 533 cells, 57.4 um2 (0.89% of the final cell area); every cell within 34.7 um and every fenced cell within 13.3 um of a group's point | not finished | not built | run 34, make check-layout |
-| SLVT share | at most 35% of cells | 4.0% (1,890 of 47,620 cells) | not finished | not built | run 34, make check-layout |
-| scan shift | every chain | 9 chains pass | not finished | not built | run 34, make scan-shift |
-| clock-path slew | 60 ps at every pin of the tree at every corner (SDC) | misses at one pin: 65.0 ps at SS at `clkbuf_4_5_0_clk/A` in both modes (1 of 7,395 tree pins), 59.7 ps at TT and 57.9 ps at FF (signoff/pending, clock_slew) | not finishedSLEW | not built | run 34, make clock-slew |
+| static IR drop | within 3% per rail | 1.34% on VDD, 1.25% on VSS | 1.36% and 1.27% | not built | run 34 |
+| power | at most 70.0 mW on the workload at TT | 59.2 mW, an estimate on the memories' typical-only models | 59.1 mW | not built | run 34 |
+| spare cells | groups within 40 um of every cell and 20 um of every cell of the fence | 41 groups, 533 cells, 57.4 um2 (0.89% of the final cell area); every cell within 34.7 um and every fenced cell within 13.3 um of a group's point | 41 groups, 7 spare cells in use | not built | run 34, make check-layout |
+| SLVT share | at most 35% of cells | 4.0% (1,890 of 47,620 cells) | 4.0% (1,890 of 47,620 cells) | not built | run 34, make check-layout |
+| scan shift | every chain | 9 chains pass | 9 chains pass (chain 5 of 694 flops) | not built | run 34, make scan-shift |
+| clock-path slew | 60 ps at every pin of the tree at every corner (SDC) | misses at one pin: 65.0 ps at SS at `clkbuf_4_5_0_clk/A` in both modes (1 of 7,395 tree pins), 59.7 ps at TT and 57.9 ps at FF (signoff/pending, clock_slew) | misses at the same pin, 65.1 ps at SS (1 of 7,396 tree pins)SLEW | not built | run 34, make clock-slew |
 | four-state simulation | no control output unknown after reset | passes (600 cycles) | passes on its sources | not built | run 34, make four-state |
 
 ## Releases
@@ -83,7 +87,7 @@ before it.
 
 ## Open items
 
-signoff/pending holds one row, `clock_slew`, the project's clock slew script on run 34.
+signoff/pending holds two rows of the project's own scripts on run 34: `clock_slew` (one trunk pin at 65.0 ps at SS on both revisions) and `check_layout` (revision B's scan chains, spread 2 where 1 is allowed).
 
 * The clock slew script reads 65.0 ps at SS at `clkbuf_4_5_0_clk/A`
   (limit 60; 59.7 ps at TT, 57.9 ps at FF), the load of a trunk driver in the
@@ -94,6 +98,10 @@ signoff/pending holds one row, `clock_slew`, the project's clock slew script on 
   Moving the loads nearer the driver made it worse (94.3 ps) and was
   reverted. The next measure is a parallel driver for the western loads,
   fed from the level above, or a tree stage that splits such a net.
+* Revision B's layout check fails on the scan chains' balance: its new
+  register joins chain 5, which then holds 694 flops while four hold 692
+  (the check allows a spread of 1). The ECO picks the chain by its nearest
+  neighbours, not by length.
 * Setup at SS is +7.6 ps and hold at FF +6.4 ps; the port-register skew
   is 54.8 ps against 58.8.
 * The grade (release 1.4) is not rebuilt on the mended RTL; its best global
