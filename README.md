@@ -21,13 +21,14 @@ line's earliest read slot, and the 1.0 GHz grade's shift mode kept the 850
 MHz crossing bound. Each has a test that fails before the mend (record
 runs/r15_defects.rst). Run 34 lays the mended design out once, with
 revision B's metal change on it. Both revisions give SIGNOFF PASS (28 checks
-each), scan shift and four-state pass, and revision A's layout check passes.
+each) and pass scan shift, and revision A passes the layout check and
+four-state (run on revision A's sources only).
 The design is not fully signed off: the clock slew script misses at one
 trunk pin (65.0 ps against 60 at SS) on both revisions, and revision B's
 layout check fails on the scan chains' balance (both in signoff/pending).
-The release 1.4 work on the 1.0 GHz grade (runs 31 to 33, runs/r14_grade.rst) stopped at global routing on the RTL
-before these mends and is not signed off; revision B at 1.0 GHz is not part
-of it.
+The release 1.4 work on the 1.0 GHz grade (runs 31 to 33,
+runs/r14_grade.rst) stopped at global routing on the RTL before these mends
+and is not signed off; revision B at 1.0 GHz is not part of it.
 
 ## Targets and results
 
@@ -70,7 +71,7 @@ f8e0ae7 (Run 34 in runs/r15_defects.rst).
 | SLVT share | at most 35% of cells | 4.0% (1,890 of 47,620 cells) | 4.0% (1,890 of 47,620 cells) | not built | run 34, make check-layout |
 | scan shift | every chain | 9 chains pass | 9 chains pass (chain 5 of 694 flops) | not built | run 34, make scan-shift |
 | clock-path slew | 60 ps at every pin of the tree at every corner (SDC) | misses at one pin: 65.0 ps at SS at `clkbuf_4_5_0_clk/A` in both modes (1 of 7,395 tree pins), 59.7 ps at TT and 57.9 ps at FF (signoff/pending, clock_slew) | misses at the same pin, 65.1 ps at SS (1 of 7,396 tree pins)SLEW | not built | run 34, make clock-slew |
-| four-state simulation | no control output unknown after reset | passes (600 cycles) | passes on its sources | not built | run 34, make four-state |
+| four-state simulation | no control output unknown after reset | passes (600 cycles) | not run in run 34 | not built | run 34, make four-state |
 
 ## Releases
 
