@@ -25,11 +25,12 @@ memory-gate-probe:
 
 # The whole sign-off on the final layout, the project's own checks, then
 # revision B built from that layout and judged by its own configuration. Each
-# runs even when an earlier one fails, and the target fails if any did.
+# runs even when an earlier one fails (make -k, so revision B's checks too),
+# and the target fails if any did.
 signoff: $(FLOW_OUT)/final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow_out=$(FLOW_OUT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	for check in scan-shift clock-slew check-layout four-state revision-b; do $(MAKE) $$check || status=1; done; \
+	for check in scan-shift clock-slew check-layout four-state revision-b; do $(MAKE) -k $$check || status=1; done; \
 	exit $$status
 
 clean:

@@ -45,15 +45,15 @@ Stages
      - ``route``
      - flow/route.tcl
      - routed.odb
+   * - clock ECO round
+     -
+     - flow/eco_clock.tcl, flow/extract.tcl, flow/eco_route.tcl
+     - eco_clock.odb
    * - ECO stage
      - ``eco``
      - flow/eco.tcl, flow/extract.tcl, flow/eco_route.tcl,
        flow/eco_reroute.tcl
      - eco.odb
-   * - clock ECO round
-     -
-     - flow/eco_clock.tcl
-     - eco_clock.odb
    * - last ECO round
      -
      - flow/eco_vt.tcl
@@ -63,14 +63,40 @@ Stages
      - flow/finish.tcl, flow/gds.py
      - final.gds
 
+Clock ECO round
+---------------
+
+The tree stage judges clock nets and port-register arrivals on estimates.
+The clock round (flow/eco_clock.tcl) extracts the routed layout in a process
+of its own and mends two kinds of clock miss on the routed wires, before the
+ECO stage's repair, so that the repair times the clock as it stays:
+
+* a clock net whose slew at a load is over ``CLOCK_ECO_SLEW`` (57 ps at SS,
+  against 60) has its driver moved to the middle of its loads, when that
+  brings the farthest load at least ``CLOCK_ECO_GAIN`` (10 um) nearer.
+  Where that middle lies on a memory, the loads split at the memory's
+  middle line, across or along it, whichever gives the smaller of the two
+  groups' wire delays (taken as the square of the distance from the feeding
+  buffer to a group's middle plus the square of the group's reach); the
+  driver moves to the middle of the group nearer to it, and a copy of it
+  (``<driver>_split`` on net ``<net>_split``), fed from the same net, to
+  the middle of the other,
+* a register on a port path that arrives more than ``CLOCK_ECO_PORT_LATE``
+  (50 ps) after the mean arrival of all registers loses the nearest buffer
+  of its clock path that drives one clock buffer alone.
+
+Every other cell is locked while the moved drivers and the copies are
+legalized, and the changed nets are rerouted in a process of their own, as
+in the ECO stage.
+
 ECO stage
 ---------
 
-The ECO stage extracts the routed layout in a process of its own and repairs
-slew, setup and hold on those parasitics with the clock tree left as routed.
-A load that is still over the slew limit on the extracted parasitics is
-buffered halfway. Only new and resized cells are legalized, and their nets
-are rerouted in a process of its own.
+The ECO stage extracts the clock round's layout in a process of its own and
+repairs slew, setup and hold on those parasitics with the clock tree left as
+routed. A load that is still over the slew limit on the extracted
+parasitics is buffered halfway. Only new and resized cells are legalized,
+and their nets are rerouted in a process of their own.
 
 Before that router starts, nets whose routed wire ends on one of their own
 pins are routed again. When the router still stops on a pin without an
@@ -78,34 +104,18 @@ access point, the nets of that pin's cell lose their wires and the router
 runs again, up to four times. After that, flow/eco_reroute.tcl routes the
 whole legalized layout again from its guides.
 
-Clock ECO round
----------------
-
-The tree stage judges clock nets and port-register arrivals on estimates.
-The clock round (flow/eco_clock.tcl) extracts the ECO layout and mends two
-kinds of clock miss on the routed wires:
-
-* a clock net whose slew at a load is over ``CLOCK_ECO_SLEW`` (57 ps at SS,
-  against 60) has its driver moved to the middle of its loads, when that
-  brings the farthest load at least ``CLOCK_ECO_GAIN`` (10 um) nearer,
-* a register on a port path that arrives more than ``CLOCK_ECO_PORT_LATE``
-  (50 ps) after the mean arrival of all registers loses the nearest buffer
-  of its clock path that drives one clock buffer alone.
-
-Every other cell is locked while the moved drivers are legalized, and the
-changed nets are rerouted as in the ECO stage.
-
 Last ECO round
 --------------
 
-The last round (flow/eco_vt.tcl) extracts the clock round's layout and mends the paths
+The last round (flow/eco_vt.tcl) extracts the ECO stage's layout and mends the paths
 that still miss by changing the flavour of cells alone:
 
 * LVT to SLVT for setup,
 * SLVT to LVT and then LVT to RVT (inverters and buffers) for hold.
 
 ``FINISH_FROM=routed`` takes the final layout from the routed database and
-leaves out both the ECO stage and its last round. It is for debugging only.
+leaves out the clock round, the ECO stage and its last round. It is for
+debugging only.
 
 Revision B
 ----------
@@ -119,6 +129,8 @@ check reads revision B's final layout with revision A's floorplan,
 placement, spare plan and scan exclusions (``FLOORPLAN_CHECK_BASE``), and
 counts the spares that the ECO wired in as in use
 (``FLOORPLAN_CHECK_SPARES_IN_USE``).
+``make signoff`` runs ``make -k revision-b``, so that each of revision B's
+checks runs even when another fails.
 
 Speed grades
 ------------

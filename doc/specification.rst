@@ -481,10 +481,12 @@ AXI, register-bus and micro-engine ports alone gave 679 and left out
 the earliest port register at 53.2 ps before the mean).
 
 The tree stage judges both on estimates, so the routed layout is checked
-again on its extraction before the last ECO round (flow/eco_clock.tcl). A
-port register more than 50 ps after the mean loses the nearest buffer of its
-clock path that drives one clock buffer alone, about 27 ps, and a clock net
-over 57 ps at a load has its driver moved to the middle of its loads.
+again on its extraction before the ECO stage's repair (flow/eco_clock.tcl).
+A port register more than 50 ps after the mean loses the nearest buffer of
+its clock path that drives one clock buffer alone, about 27 ps, and a clock
+net over 57 ps at a load has its driver moved to the middle of its loads;
+where that middle lies on a memory, the loads split into two groups, one
+for the driver and one for a copy of it fed from the same net.
 
 A clock gate whose registers spread over more than 100 um (half perimeter)
 is cloned for each group of them before the tree is built, and each copy is
@@ -742,8 +744,8 @@ spare placed in advance could be given. A tied flop is no sink, so the tree
 builder leaves it alone and no leaf carries pins that serve nothing. Scan
 stitching skips flops with a tied clock, so the chains keep their length.
 The ECO connects the flop's clock to the leaf of the register that it joins,
-one more clock pin on that leaf, and puts the flop between two neighbours of
-that leaf's chain.
+one more clock pin on that leaf, and puts the flop between two directly
+linked flops of one of the shortest chains.
 
 ``make check-floorplan`` and ``make check-layout`` check that every group of
 the placement's plan is whole, fixed, tied, within 5 um of its point, on its
@@ -759,8 +761,10 @@ Revision B layout
 Revision B is a metal-only change on revision A's final layout. The ECO
 script finds its anchors by query, as before: the eight tied-low enable
 pins of the all-ones decode, the ``CP_CTRL`` write and address decode, the
-read-back term of bit 8, the core reset and a pair of chain neighbours on
-the control registers' leaf. Each function then takes the nearest free spare
+read-back term of bit 8, the core reset, and the link between two directly
+linked flops of one of the shortest core scan chains that lies nearest the
+``CP_CTRL`` enable register, so that the chains stay within one flop of each
+other. Each function then takes the nearest free spare
 of its cell, where a spare is free while all its inputs are on its group's
 tie net. The register, its inverter and the two OA21x2 are taken nearest the
 ``CP_CTRL`` enable register, the read-back pair nearest the read term's

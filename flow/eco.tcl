@@ -4,20 +4,21 @@ source flow/platform.tcl
 # Extraction rewrites the wires that it reads and drops the router's patches,
 # after which the router found a million markers, so it runs in a process of
 # its own.
-exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) -log $out/logs/extract.log flow/extract.tcl \
+set ::env(EXTRACT_STAGE) eco_clock
+exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) -log $out/logs/extract_eco_clock.log flow/extract.tcl \
   >@ stdout 2>@ stderr
-read_stage routed.odb
+read_stage eco_clock.odb
 
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
 
-# parasitics of the routed layout
+# parasitics of the routed layout after the clock round
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/routed.spef
+  read_spef -corner $corner $out/eco_clock.spef
 }
-report_corner_slack routed
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/routed_electrical.txt
+report_corner_slack eco_clock
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_clock_electrical.txt
 
 # cells and positions before repair
 proc cell_states {} {

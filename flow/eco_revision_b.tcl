@@ -336,27 +336,81 @@ foreach iterm [$read_term getITerms] {
 utl::info FLW 713 "read term [$read_term getName] into [[$read_load getInst] getName]/[[$read_load getMTerm] getName],\
  [expr {$term_low ? {active low} : {active high}}]"
 
-# two neighbours in a scan chain on the same leaf, which the new flop goes between
+# The new flop joins a core scan chain between two flops that follow each
+# other directly, in one of the shortest chains, so that the chains stay
+# within one flop of each other: the nearest such link to the register's
+# neighbour regs.enable_bits[0]. The flops on the register's own clock leaf
+# may all lie in one of the longer chains.
+proc chain_successors {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend found {*}[chain_successors [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set chains {}
+set cell_count [llength [$block getInsts]]
+for {set chain 0} {$chain < $::env(SCAN_CORE_CHAINS)} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} {
+    utl::error FLW 724 "no port scan_in\[$chain\]"
+  }
+  set members {}
+  set net [$port getNet]
+  while {[llength [set next [chain_successors $net]]] == 1} {
+    set flop [lindex $next 0]
+    lappend members $flop
+    set net [pin_net $flop QN]
+    if {[llength $members] > $cell_count} {
+      utl::error FLW 725 "scan chain $chain does not end"
+    }
+  }
+  lappend chains $members
+}
+set lengths [lmap members $chains {llength $members}]
+set shortest [tcl::mathfunc::min {*}$lengths]
+lassign [centre $sibling] here_x here_y
 set scan_before ""
 set scan_after ""
-foreach iterm [$clock_leaf getITerms] {
-  set flop [$iterm getInst]
-  if {![string match SDFH* [[$flop getMaster] getName]]} {
+set best_distance ""
+foreach members $chains length $lengths {
+  if {$length != $shortest} {
     continue
   }
-  foreach other [[pin_net $flop QN] getITerms] {
-    if {[[$other getMTerm] getName] eq "SI" && [pin_net [$other getInst] CLK] eq $clock_leaf
-        && [[$other getInst] getName] ne [$flop getName]} {
-      if {$scan_before eq "" || [string match {regs.enable_bits*} [[$other getInst] getName]]} {
-        set scan_before $flop
-        set scan_after [$other getInst]
-      }
+  foreach flop [lrange $members 0 end-1] next [lrange $members 1 end] {
+    if {[pin_net $flop QN] ne [pin_net $next SI]} {
+      continue
+    }
+    set distance 0
+    foreach inst [list $flop $next] {
+      lassign [centre $inst] x y
+      incr distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+    }
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set scan_before $flop
+      set scan_after $next
     }
   }
 }
 if {$scan_before eq ""} {
-  utl::error FLW 706 "no two chain neighbours on [$clock_leaf getName]"
+  utl::error FLW 706 "no two directly linked flops in a shortest scan chain (lengths $lengths)"
 }
+utl::info FLW 723 "core scan chain lengths $lengths; the new flop joins one of $shortest flops,\
+ whose link ends lie [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um in all from [$sibling getName]"
 utl::info FLW 714 "scan chain [$scan_before getName] -> new flop -> [$scan_after getName]"
 
 # FILL_EN on revision A's spare cells. Each function takes the nearest free

@@ -8,12 +8,12 @@ source flow/platform.tcl
 # on a path through an LVT BUFx3 with 133 ps of delay, and hold at -1.0 ps at
 # FF, into a memory's write data through an SLVT buffer that the stage's slew
 # repair had added; its repairs had timed both on estimates.
-set ::env(EXTRACT_STAGE) eco_clock
-exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) -log $out/logs/extract_eco_clock.log flow/extract.tcl \
+set ::env(EXTRACT_STAGE) eco
+exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) -log $out/logs/extract_eco.log flow/extract.tcl \
   >@ stdout 2>@ stderr
-read_stage eco_clock.odb
+read_stage eco.odb
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco_clock.spef
+  read_spef -corner $corner $out/eco.spef
 }
 report_corner_slack eco_routed
 

@@ -202,13 +202,13 @@ $(FLOW_OUT)/global_routed.odb: $(FLOW_OUT)/cts.odb flow/groute.tcl
 $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/global_routed.odb flow/route.tcl
 	$(call openroad_run,route)
 
-$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_reroute.tcl
-	$(call openroad_run,eco)
-
-$(FLOW_OUT)/eco_clock.odb: $(FLOW_OUT)/eco.odb flow/eco_clock.tcl flow/extract.tcl
+$(FLOW_OUT)/eco_clock.odb: $(FLOW_OUT)/routed.odb flow/eco_clock.tcl flow/extract.tcl flow/eco_route.tcl
 	$(call openroad_run,eco_clock)
 
-$(FLOW_OUT)/eco_vt.odb: $(FLOW_OUT)/eco_clock.odb flow/eco_vt.tcl flow/extract.tcl
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco_clock.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_reroute.tcl
+	$(call openroad_run,eco)
+
+$(FLOW_OUT)/eco_vt.odb: $(FLOW_OUT)/eco.odb flow/eco_vt.tcl flow/extract.tcl
 	$(call openroad_run,eco_vt)
 
 # The final views come from the ECO stage's last round; FINISH_FROM=routed
