@@ -75,12 +75,13 @@ ECO stage's repair, so that the repair times the clock as it stays:
   against 60) has its driver moved to the middle of its loads, when that
   brings the farthest load at least ``CLOCK_ECO_GAIN`` (10 um) nearer.
   Where that middle lies on a memory, the loads split at the memory's
-  middle line, across or along it, whichever gives the smaller of the two
-  groups' wire delays (taken as the square of the distance from the feeding
-  buffer to a group's middle plus the square of the group's reach); the
-  driver moves to the middle of the group nearer to it, and a copy of it
-  (``<driver>_split`` on net ``<net>_split``), fed from the same net, to
-  the middle of the other,
+  middle line, across or along it. Each group's buffer stands at the
+  group's middle or at one of its loads, off the memories, whichever gives
+  the smallest sum of the squares of its distance from the feeding buffer
+  and of its reach to the farthest load; the split with the smaller of the
+  two groups' larger sums is taken. The driver moves to the spot of the
+  group nearer to it, and a copy of it (``<driver>_split`` on net
+  ``<net>_split``), fed from the same net, to the spot of the other,
 * a register on a port path that arrives more than ``CLOCK_ECO_PORT_LATE``
   (50 ps) after the mean arrival of all registers loses the nearest buffer
   of its clock path that drives one clock buffer alone.

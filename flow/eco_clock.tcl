@@ -50,16 +50,41 @@ proc group_middle {group} {
   return [list $x $y $reach]
 }
 
+# The spot for a buffer that drives a group of loads from a feeding buffer:
+# the group's middle or one of its loads, off the memories, whichever gives
+# the smallest sum of the squares of the distance from the feeding buffer
+# and of the reach to the farthest load (a wire's delay grows with the
+# square of its length). Returns x, y and that sum.
+proc best_spot {group feed_x feed_y} {
+  lassign [group_middle $group] middle_x middle_y
+  set best ""
+  foreach spot [concat [list [list $middle_x $middle_y]] [lmap load $group {lrange $load 1 2}]] {
+    lassign $spot x y
+    if {[macro_at $x $y] ne "" && [llength $best] > 0} {
+      continue
+    }
+    set reach 0
+    foreach load $group {
+      set reach [expr {max($reach, abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y))}]
+    }
+    set feed [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
+    set cost [expr {double($feed) * $feed + double($reach) * $reach}]
+    if {$best eq "" || $cost < [lindex $best 2]} {
+      set best [list $x $y $cost]
+    }
+  }
+  return $best
+}
+
 # A clock net over the target at a load moves its driver to the middle of
 # its loads. Where that middle lies on a memory, the loads are on both sides
 # of it and the driver can only stand at one: the loads then split at the
 # memory's middle line, across or along it, whichever leaves the smaller
-# wire delay (the square of the distance from the feeding buffer to a
-# group's middle plus that of the group's reach, the larger of the two
-# groups); the driver moves to the middle of the group nearer to it, and a
-# copy of it, fed from the same net, to the middle of the other. A driver
-# moved onto a memory is legalized into a channel beside it, as far from
-# the loads on the other side as before.
+# wire delay (the larger of the two groups' sums at their best spots); the
+# driver moves to the spot of the group nearer to it, and a copy of it, fed
+# from the same net, to the spot of the other. A driver moved onto a memory
+# is legalized into a channel beside it, as far from the loads on the other
+# side as before.
 set moves {}
 set splits {}
 foreach net [$block getNets] {
@@ -111,9 +136,8 @@ foreach net [$block getNets] {
       set cost 0.0
       set middles {}
       foreach group [list $low $high] {
-        lassign [group_middle $group] x y reach
-        set feed [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
-        set cost [expr {max($cost, double($feed) * $feed + double($reach) * $reach)}]
+        lassign [best_spot $group $feed_x $feed_y] x y group_cost
+        set cost [expr {max($cost, $group_cost)}]
         lappend middles [list $x $y]
       }
       if {$best eq "" || $cost < [lindex $best 0]} {
