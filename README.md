@@ -26,6 +26,11 @@ four-state (run on revision A's sources only).
 The design is not fully signed off: the clock slew script misses at one
 trunk pin (65.0 ps against 60 at SS) on both revisions, and revision B's
 layout check fails on the scan chains' balance (both in signoff/pending).
+Commits dc17656 and bdc6c25 change the flow after run 34: the clock ECO
+round now runs on the routed layout ahead of the ECO stage's repair and
+splits a clock net whose loads lie on both sides of a memory, and revision
+B's register joins a shortest scan chain. Run 35 (make signoff at bdc6c25)
+is in progress; the figures below are still run 34's.
 The release 1.4 work on the 1.0 GHz grade (runs 31 to 33,
 runs/r14_grade.rst) stopped at global routing on the RTL before these mends
 and is not signed off; revision B at 1.0 GHz is not part of it.
@@ -70,7 +75,7 @@ f8e0ae7 (Run 34 in runs/r15_defects.rst).
 | spare cells | groups within 40 um of every cell and 20 um of every cell of the fence | 41 groups, 533 cells, 57.4 um2 (0.89% of the final cell area); every cell within 34.7 um and every fenced cell within 13.3 um of a group's point | 41 groups, 7 spare cells in use | not built | run 34, make check-layout |
 | SLVT share | at most 35% of cells | 4.0% (1,890 of 47,620 cells) | 4.0% (1,890 of 47,620 cells) | not built | run 34, make check-layout |
 | scan shift | every chain | 9 chains pass | 9 chains pass (chain 5 of 694 flops) | not built | run 34, make scan-shift |
-| clock-path slew | 60 ps at every pin of the tree at every corner (SDC) | misses at one pin: 65.0 ps at SS at `clkbuf_4_5_0_clk/A` in both modes (1 of 7,395 tree pins), 59.7 ps at TT and 57.9 ps at FF (signoff/pending, clock_slew) | misses at the same pin, 65.1 ps at SS (1 of 7,396 tree pins)SLEW | not built | run 34, make clock-slew |
+| clock-path slew | 60 ps at every pin of the tree at every corner (SDC) | misses at one pin: 65.0 ps at SS at `clkbuf_4_5_0_clk/A` in both modes (1 of 7,395 tree pins), 59.7 ps at TT and 57.9 ps at FF (signoff/pending, clock_slew) | misses at the same pin, 65.1 ps at SS (1 of 7,396 tree pins) | not built | run 34, make clock-slew |
 | four-state simulation | no control output unknown after reset | passes (600 cycles) | not run in run 34 | not built | run 34, make four-state |
 
 ## Releases
