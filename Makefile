@@ -76,6 +76,7 @@ $(revision_b_flow)/eco_revision_b.odb: $(REVISION_A_FLOW)/final.odb flow/eco_rev
   flow/eco_route.tcl flow/platform.tcl
 	@mkdir -p $(revision_b_flow)/logs $(revision_b_flow)/reports
 	ln -sfn $(abspath $(REVISION_A_FLOW)/final.odb) $(revision_b_flow)/revision_a.odb
+	ln -sfn $(abspath $(REVISION_A_FLOW)/final.spef) $(revision_b_flow)/revision_a.spef
 	FLOW_OUT=$(revision_b_flow) FLOW_REPORTS=$(revision_b_flow)/reports \
 	  openroad -no_init -no_splash -exit -log $(revision_b_flow)/logs/eco_revision_b.log flow/eco_revision_b.tcl
 

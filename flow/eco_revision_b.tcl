@@ -339,8 +339,26 @@ utl::info FLW 713 "read term [$read_term getName] into [[$read_load getInst] get
 # The new flop joins a core scan chain between two flops that follow each
 # other directly, in one of the shortest chains, so that the chains stay
 # within one flop of each other: the nearest such link to the register's
-# neighbour regs.enable_bits[0]. The flops on the register's own clock leaf
-# may all lie in one of the longer chains.
+# neighbour regs.enable_bits[0] whose shift paths into and out of the new
+# flop keep the hold margin of a link on one leaf. The flops on the
+# register's own clock leaf may all lie in one of the longer chains, and a
+# link on another leaf that is clocked earlier than the register's leaf at
+# the fast corner takes that much from the hold slack of the path into the
+# new flop (one clocked later, from the path out of it). So the link's first
+# flop is clocked no more than REVISION_B_SCAN_SKEW before the register's
+# leaf and its second no more than that after it, on revision A's final
+# extraction at the fast corner.
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/revision_a.spef
+}
+set_propagated_clock [all_clocks]
+proc fast_clock_arrival {inst} {
+  set pin [sta::find_pin [plain [$inst getName]]/CLK]
+  if {$pin eq "" || $pin eq "NULL"} {
+    utl::error FLW 726 "no clock pin on [$inst getName]"
+  }
+  return [get_property $pin arrival_min_rise]
+}
 proc chain_successors {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -383,6 +401,8 @@ for {set chain 0} {$chain < $::env(SCAN_CORE_CHAINS)} {incr chain} {
 set lengths [lmap members $chains {llength $members}]
 set shortest [tcl::mathfunc::min {*}$lengths]
 lassign [centre $sibling] here_x here_y
+set leaf_arrival [fast_clock_arrival $sibling]
+set skew $::env(REVISION_B_SCAN_SKEW)
 set scan_before ""
 set scan_after ""
 set best_distance ""
@@ -392,6 +412,9 @@ foreach members $chains length $lengths {
   }
   foreach flop [lrange $members 0 end-1] next [lrange $members 1 end] {
     if {[pin_net $flop QN] ne [pin_net $next SI]} {
+      continue
+    }
+    if {[fast_clock_arrival $flop] < $leaf_arrival - $skew || [fast_clock_arrival $next] > $leaf_arrival + $skew} {
       continue
     }
     set distance 0
@@ -407,10 +430,12 @@ foreach members $chains length $lengths {
   }
 }
 if {$scan_before eq ""} {
-  utl::error FLW 706 "no two directly linked flops in a shortest scan chain (lengths $lengths)"
+  utl::error FLW 706 "no two directly linked flops in a shortest scan chain within $skew ps of the leaf's clock (lengths $lengths)"
 }
 utl::info FLW 723 "core scan chain lengths $lengths; the new flop joins one of $shortest flops,\
- whose link ends lie [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um in all from [$sibling getName]"
+ whose link ends lie [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um in all from [$sibling getName];\
+ clock arrivals at the fast corner [format %.1f [fast_clock_arrival $scan_before]] and [format %.1f [fast_clock_arrival $scan_after]] ps\
+ against the leaf's [format %.1f $leaf_arrival] ps"
 utl::info FLW 714 "scan chain [$scan_before getName] -> new flop -> [$scan_after getName]"
 
 # FILL_EN on revision A's spare cells. Each function takes the nearest free

@@ -157,6 +157,9 @@ export ECO_ROUTE_ATTEMPTS := 4
 export CLOCK_ECO_SLEW := 57
 export CLOCK_ECO_GAIN := 10
 export CLOCK_ECO_PORT_LATE := 50
+# the most that revision B's scan link may be clocked before (its first flop)
+# or after (its second) the new register's leaf at the fast corner, in ps
+export REVISION_B_SCAN_SKEW := 5
 fill_cells := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS := $(addsuffix _ASAP7_75t_L,$(fill_cells)) $(addsuffix _ASAP7_75t_SL,$(fill_cells))
 export RC_RULES := $(KIT)/rcx_patterns.rules

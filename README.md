@@ -19,18 +19,27 @@ commits after it mend three defects: a disabled context was not stopped
 inside a packet, register writes could leave up to 15 cycles after their
 line's earliest read slot, and the 1.0 GHz grade's shift mode kept the 850
 MHz crossing bound. Each has a test that fails before the mend (record
-runs/r15_defects.rst). Run 34 lays the mended design out once, with
-revision B's metal change on it. Both revisions give SIGNOFF PASS (28 checks
-each) and pass scan shift, and revision A passes the layout check and
-four-state (run on revision A's sources only).
-The design is not fully signed off: the clock slew script misses at one
-trunk pin (65.0 ps against 60 at SS) on both revisions, and revision B's
-layout check fails on the scan chains' balance (both in signoff/pending).
-Commits dc17656 and bdc6c25 change the flow after run 34: the clock ECO
-round now runs on the routed layout ahead of the ECO stage's repair and
-splits a clock net whose loads lie on both sides of a memory, and revision
-B's register joins a shortest scan chain. Run 35 (make signoff at bdc6c25)
-is in progress; the figures below are still run 34's.
+runs/r15_defects.rst).
+
+Run 35 lays the mended design out with the flow of commit bdc6c25 (the
+clock ECO round on the routed layout ahead of the ECO stage's repair, with
+a split of the clock net that straddled queue 1's memory; revision B's
+register on a shortest scan chain). Revision A gives SIGNOFF PASS (28
+checks), setup +10.4 ps at SS, hold +7.0 ps at FF, 59.2 mW, and passes the
+clock slew script (worst tree pin 55.1 ps at SS, limit 60), scan shift, the
+layout check and four-state. Revision B passes its clock slew script, scan
+shift, its layout check (chains 692 to 693) and the metal-only counts (0
+cells added or moved, 7 spares), but its sign-off fails slack on one hold
+path, -19.95 ps at FF into the new flop's scan input (signoff/pending,
+revision_b_hold). The commit after run 35 picks a scan link clocked within
+5 ps of the register's leaf; it has not been run through revision B's
+timing and sign-off, so the design is not fully signed off.
+Run 35 is one clean clone: its stages through detailed routing ran on
+dc17656 (databases equal in size and stage figures to run 34's), and
+`make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record` on bdc6c25 in the same
+clone from the clock round on. runs/signoff.csv holds run 35's figures of
+both revisions. The target table below still gives run 34's figures; run
+35's layout picture was not made.
 The release 1.4 work on the 1.0 GHz grade (runs 31 to 33,
 runs/r14_grade.rst) stopped at global routing on the RTL before these mends
 and is not signed off; revision B at 1.0 GHz is not part of it.
@@ -93,23 +102,19 @@ before it.
 
 ## Open items
 
-signoff/pending holds two rows of the project's own scripts on run 34: `clock_slew` (one trunk pin at 65.0 ps at SS on both revisions) and `check_layout` (revision B's scan chains, spread 2 where 1 is allowed).
+signoff/pending holds one row: `revision_b_hold` (run 35's revision B, one
+hold path into the new flop's scan input, -19.95 ps at FF).
 
-* The clock slew script reads 65.0 ps at SS at `clkbuf_4_5_0_clk/A`
-  (limit 60; 59.7 ps at TT, 57.9 ps at FF), the load of a trunk driver in the
-  channel between queue 1's and queue 2's memories whose loads lie on both
-  sides of queue 1's memory. The clock ECO round moved that driver and
-  bypassed 14 buffers above the AXI capture registers, which took sign-off's
-  clocks check from a miss (port-register skew 66.5 ps) to a pass (54.8 ps).
-  Moving the loads nearer the driver made it worse (94.3 ps) and was
-  reverted. The next measure is a parallel driver for the western loads,
-  fed from the level above, or a tree stage that splits such a net.
-* Revision B's layout check fails on the scan chains' balance: its new
-  register joins chain 5, which then holds 694 flops while four hold 692
-  (the check allows a spread of 1). The ECO picks the chain by its nearest
-  neighbours, not by length.
-* Setup at SS is +7.6 ps and hold at FF +6.4 ps; the port-register skew
-  is 54.8 ps against 58.8.
+* Run 34's clock slew miss (65.0 ps at `clkbuf_4_5_0_clk/A`) and revision
+  B's chain spread are mended in run 35 (55.1 ps worst; chains 692 to 693).
+* The fix for revision B's hold path (flow/eco_revision_b.tcl, link clocked
+  within `REVISION_B_SCAN_SKEW` of the register's leaf) chose
+  `regs.base_low[5]` to `regs.base_low[8]` on run 35's revision A in a
+  trial of the ECO stage alone; its timing, finishing and sign-off were not
+  run.
+* Run 34's figures (table): setup at SS +7.6 ps, hold at FF +6.4 ps,
+  port-register skew 54.8 ps against 58.8. Run 35's revision A: setup
+  +10.4 ps, hold +7.0 ps (runs/signoff.csv).
 * The grade (release 1.4) is not rebuilt on the mended RTL; its best global
   route is run 32's (-168.9 ps, TNS -2.2 ns), details and next measures in
   runs/r14_grade.rst.
