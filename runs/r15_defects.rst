@@ -293,3 +293,59 @@ Failed or not run
 * The context-switch cost was not measured again (run 30: 1 to 4 cycles);
   the change leaves the switch path alone except for the idle parser's read
   in the slot of the load.
+
+Run 35
+------
+
+Run 35 is a clean clone with the locked limits and testbench beside it and
+an empty home folder. Its stages through detailed routing ran on dc17656;
+``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` then ran in the same
+clone on bdc6c25 from the clock round on (make rebuilt only what the new
+commit changed). routed.odb and every stage figure up to it equal run 34's.
+The clock round now runs on the routed layout ahead of the ECO stage's
+repair (doc/flow.rst, Clock ECO round).
+
+.. code-block:: text
+
+   FLW-0502 routed: worst clock slew 74.2 ps at clkbuf_level_1/A; 2555 hold buffers
+   FLW-0806 clock net clknet_2_1_0_clk reads 74.2 ps and its loads' middle lies on a memory; clkbuf_2_1_0_clk moves to (93.8, 87.3) and a copy of it for 2 of its 4 loads to (50.7, 87.6)
+   FLW-0805 268 port registers over 50.0 ps after the mean arrival of 382.3 ps, 14 clock buffers bypassed
+   FLW-0501 eco_clock: setup WNS -12.1 ps, TNS -18.0 ps; hold WNS 6.8 ps
+   FLW-0501 eco_routed: setup WNS -11.7 ps, TNS -11.7 ps; hold WNS 7.0 ps
+   FLW-0501 final: setup WNS 10.4 ps, TNS 0.0 ps; hold WNS 7.0 ps
+   SIGNOFF PASS cp_parser: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=6453 ... power_mw=59.154 period_ns=1.176 setup_slack_ns=0.010443 hold_slack_ns=0.007002
+   SCAN-SHIFT PASS
+   mode func, corner slow: worst clock slew 55.1 ps at clkbuf_2_1_0_clk_split/A, 0 of 7397 pins over the limit
+   CLOCK-SLEW PASS
+   PASS scan chains: lengths 692 693 692 693 692 693 692 693 101, 5641 of 5641 scan flops stitched
+   floorplan check: 0 failures
+   FOUR-STATE PASS: no unknown control output in 600 clk cycles after reset
+
+Revision B (``make -k revision-b``):
+
+.. code-block:: text
+
+   FLW-0723 core scan chain lengths 692 693 692 693 692 693 692 693; the new flop joins one of 692 flops, ...
+   FLW-0714 scan chain fetcher.tracker[4].block_low[1] -> new flop -> fetcher.tracker[4].block_low[2]
+   FLW-0721 revision B: 0 cells added, 0 removed, 0 resized, 0 moved, 7 spares used
+   FLW-0501 final: setup WNS 10.4 ps, TNS 0.0 ps; hold WNS -20.0 ps
+   SCAN-SHIFT PASS
+   CLOCK-SLEW PASS
+   floorplan check: 0 failures
+   fail hold/func/FF: -0.019953 ns (at least 0), fetcher.tracker[4].block_low[1]$_DFF_P_/QN to spare30_flop/SI; 1 of 13173 endpoints miss
+   fail hold/shift/FF: -0.019953 ns (at least 0), fetcher.tracker[4].block_low[1]$_DFF_P_/QN to spare30_flop/SI; 1 of 13150 endpoints miss
+   SIGNOFF FAIL cp_parser_eco (not signed off): 27 passed; failed: slack
+   make signoff exit status 2
+
+Revision A signs off and passes every project script; the clock slew miss
+of run 34 is gone (55.1 ps worst, at the split copy's input). Revision B's
+chains are within one flop, but the link that it joined lies on a tracker
+leaf clocked earlier at the fast corner than the control registers' leaf,
+and the path into the new flop's scan input misses hold by 19.95 ps
+(signoff/pending, revision_b_hold). The commit after run 35 takes a link
+whose flops are clocked within 5 ps of that leaf; a trial of the ECO stage
+alone on run 35's revision A chose ``regs.base_low[5]`` to
+``regs.base_low[8]`` (arrivals 208.6 and 208.7 ps against 208.7 ps). Its
+routing, timing, finishing and sign-off were not run. ``make release``,
+the views, the pin orders and run 35's layout picture were not made.
