@@ -225,18 +225,19 @@ count of 0x3FFF under either setting until it is next idle.
 
 A context that is disabled is not granted. Clearing an enable bit stops its
 context within a few cycles, inside a packet if need be, and the other
-contexts are granted again. The packet that the disable cuts sends nothing
-more. Its remaining register writes are dropped, and a micro-engine packet of
-which beats have been sent is closed by a beat with ``me_eop`` and
-``me_abort`` and no dwords, as soon as ``me_ready`` allows. No burst is
-issued for the context and ``RING_RPTR`` reads 0 once the write that clears
-the enable has completed. Once the context has stopped, and while its enable
-bit is 0, the ring's fetch position is 0, the context's indirect-buffer state
-is cleared, and its prefetch queues are empty. Software programs ``RING_BASE``,
-``RING_BASEH`` and ``RING_SIZE`` while the enable is 0, writes ``RING_WPTR``
-to 0, sets the enable, and then rings the doorbell by writing ``RING_WPTR``.
-It may start as soon as the write that clears the enable has completed, and
-the new ring is then parsed from its first dword.
+contexts are granted again. The context then sends nothing more, apart from up
+to two register writes that wait for a credit and one micro-engine beat that
+waits behind the beat on the port. The cut packet's other register writes are
+dropped, and a micro-engine packet of which beats have been sent is closed by
+a beat with ``me_eop`` and ``me_abort`` and no dwords, as soon as ``me_ready``
+allows. No burst is issued for the context and ``RING_RPTR`` reads 0 once the
+write that clears the enable has completed. Once the context has stopped, and
+while its enable bit is 0, the ring's fetch position is 0, the context's
+indirect-buffer state is cleared, and its prefetch queues are empty. Software
+programs ``RING_BASE``, ``RING_BASEH`` and ``RING_SIZE`` while the enable is
+0, writes ``RING_WPTR`` to 0, sets the enable, and then rings the doorbell by
+writing ``RING_WPTR``. It may start as soon as the write that clears the
+enable has completed, and the new ring is then parsed from its first dword.
 
 CP_STATUS (RO)
 ~~~~~~~~~~~~~~
