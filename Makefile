@@ -48,10 +48,10 @@ revision_b_signoff := $(abspath $(REVISION_B_DIR))/signoff
 revision_b_vars := -D revision_a=$(abspath $(REVISION_A_FLOW)) -D revision_b=$(abspath $(REVISION_B_DIR))
 
 .PHONY: revision-b revision-b-src revision-b-bench revision-b-synth revision-b-eco revision-b-finish revision-b-count \
-  revision-b-scan-shift revision-b-clock-slew revision-b-check-layout revision-b-signoff
+  revision-b-scan-shift revision-b-clock-slew revision-b-check-layout revision-b-four-state revision-b-signoff
 
 revision-b: revision-b-bench revision-b-count revision-b-scan-shift revision-b-clock-slew revision-b-check-layout \
-  revision-b-signoff
+  revision-b-four-state revision-b-signoff
 
 revision-b-src: $(revision_b_src)/design.json
 revision-b-eco: $(revision_b_flow)/eco_revision_b.odb
@@ -92,6 +92,10 @@ revision-b-scan-shift: revision-b-finish
 
 revision-b-clock-slew: revision-b-finish
 	$(MAKE) clock-slew FLOW_OUT=$(revision_b_flow) FINISH_FROM=eco_revision_b REVISION_A_FLOW=$(REVISION_A_FLOW)
+
+# four-state simulation of revision B's patched sources
+revision-b-four-state: $(revision_b_src)/design.json
+	SOURCE_DIR=$(revision_b_src) BUILD_DIR=$(REVISION_B_DIR)/four_state scripts/four_state_sim.sh
 
 # Revision B's final layout against the floorplan, with revision A's floorplan,
 # placement, spare plan and scan exclusions, and the spares that the ECO wired

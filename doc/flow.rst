@@ -129,7 +129,8 @@ it is. Finishing then runs with ``FINISH_FROM=eco_revision_b``. The layout
 check reads revision B's final layout with revision A's floorplan,
 placement, spare plan and scan exclusions (``FLOORPLAN_CHECK_BASE``), and
 counts the spares that the ECO wired in as in use
-(``FLOORPLAN_CHECK_SPARES_IN_USE``).
+(``FLOORPLAN_CHECK_SPARES_IN_USE``). The four-state simulation runs on the
+patched copy of the sources (``SOURCE_DIR``).
 ``make signoff`` runs ``make -k revision-b``, so that each of revision B's
 checks runs even when another fails.
 

@@ -1,8 +1,11 @@
 #!/bin/sh
 # arguments go to the simulation, for example +cycles=2000 or +no_reset
 set -e
-cd "$(dirname "$0")/.."
-out=${BUILD_DIR:-build/four_state}
+# SOURCE_DIR: the sources to simulate (design.json, rtl, tests), by default
+# this checkout's; BUILD_DIR: the output folder, by default build/four_state
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=$(realpath -m "${BUILD_DIR:-$root/build/four_state}")
+cd "${SOURCE_DIR:-$root}"
 mkdir -p "$out"
 
 # the clock gate wrapper instantiates a kit cell
