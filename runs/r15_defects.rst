@@ -342,10 +342,44 @@ Revision A signs off and passes every project script; the clock slew miss
 of run 34 is gone (55.1 ps worst, at the split copy's input). Revision B's
 chains are within one flop, but the link that it joined lies on a tracker
 leaf clocked earlier at the fast corner than the control registers' leaf,
-and the path into the new flop's scan input misses hold by 19.95 ps
-(signoff/pending, revision_b_hold). The commit after run 35 takes a link
-whose flops are clocked within 5 ps of that leaf; a trial of the ECO stage
-alone on run 35's revision A chose ``regs.base_low[5]`` to
-``regs.base_low[8]`` (arrivals 208.6 and 208.7 ps against 208.7 ps). Its
-routing, timing, finishing and sign-off were not run. ``make release``,
-the views, the pin orders and run 35's layout picture were not made.
+and the path into the new flop's scan input misses hold by 19.95 ps.
+
+Revision B again (``make -k revision-b FLOW_THREADS=12
+SIGNOFF_FLAGS=--record`` in the same clone on ccb2410, whose ECO takes only
+a link whose flops are clocked at the fast corner within
+``REVISION_B_SCAN_SKEW``, 5 ps, of the new register's leaf on revision A's
+extraction; revision A's build was not touched):
+
+.. code-block:: text
+
+   FLW-0723 core scan chain lengths 692 693 692 693 692 693 692 693; the new flop joins one of 692 flops, whose link ends lie 22.9 um in all from regs.enable_bits\[0\]$_SDFFE_PN0P_; clock arrivals at the fast corner 208.6 and 208.7 ps against the leaf's 208.7 ps
+   FLW-0714 scan chain regs.base_low\[5\]$_SDFFE_PN0P_ -> new flop -> regs.base_low\[8\]$_SDFFE_PN0P_
+   FLW-0721 revision B: 0 cells added, 0 removed, 0 resized, 0 moved, 7 spares used
+   FLW-0720 0 router markers after routing the revision B nets (1 routing attempts)
+   FLW-0742 FILL_EN next state, hold at the fast corner: slack 22.1 ps
+   FLW-0743 header loop offset, setup at the slow corner: slack 50.1 ps
+   FLW-0501 final: setup WNS 10.4 ps, TNS 0.0 ps; hold WNS 7.0 ps, TNS 0.0 ps
+   SCAN-SHIFT PASS
+   CLOCK-SLEW PASS
+   PASS scan chains: lengths 692 693 692 693 692 693 693 693 101, 5642 of 5642 scan flops stitched
+   frozen: base_layers, clock_tree, pins, pin_order, outline, V7, M8, V8, M9: 0 changes
+   equiv: 451 of 451 outputs, 5662 of 5662 registers, 1860 of 1860 macro inputs proved equal
+   figures: ... power_mw=59.108 period_ns=1.176 setup_slack_ns=0.010358 hold_slack_ns=0.006967
+   SIGNOFF PASS cp_parser_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   exit 0
+
+Both revisions of run 35 sign off. The four-state simulation of revision
+B's patched sources (build/revision_b/src) then ran with the script of the
+commit after ccb2410, which takes the sources' folder (``SOURCE_DIR``) and
+adds ``make revision-b-four-state`` to ``make revision-b``:
+
+.. code-block:: text
+
+   FOUR-STATE PASS: no unknown control output in 600 clk cycles after reset
+
+.. image:: r15_run35_final.png
+   :alt: final layout of revision A in run 35, spare groups ringed in white
+
+The picture is run 35's final layout of revision A (flow/picture.tcl,
+halved), spare groups ringed in white. ``make release``, the views and the
+pin orders were not run on run 35.

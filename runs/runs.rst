@@ -394,3 +394,14 @@ DRC counts stay empty until routing is reached.
      - router 0; signoff drc passes
      - 6,460 of cells in sign-off (58.6%), 57.4 of them spares
      - r15_defects.rst
+   * - 35
+     - dc17656, clock round bdc6c25, revision B ccb2410
+     - 3
+     - the clock round on the routed layout ahead of the ECO stage's repair, with the clock net over queue 1's memory split into its driver and a copy (worst tree pin 55.1 ps, was 65.0); revision B on a shortest scan chain (692 to 693 flops); the first revision B missed hold by 19.95 ps into the new flop's scan input, and with its scan link clocked within 5 ps of the register's leaf both revisions sign off
+     - +10.4 final (-7.7 routed, -18.7 at global route as written)
+     - 0
+     - +7.0
+     - 0
+     - router 0; signoff drc passes
+     - 6,453 of cells in sign-off (58.6%), 57.4 of them spares
+     - r15_defects.rst

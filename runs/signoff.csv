@@ -30,11 +30,11 @@ cp_parser_eco,die_area_um2,32563.2
 cp_parser_eco,eco_cells_added_moved,0
 cp_parser_eco,excepted_endpoints,348
 cp_parser_eco,exceptions,19
-cp_parser_eco,hold_slack_ns,-0.019953
+cp_parser_eco,hold_slack_ns,0.006967
 cp_parser_eco,max_delays_ns,1.176
 cp_parser_eco,period_ns,1.176
-cp_parser_eco,power_mw,59.1077
-cp_parser_eco,setup_slack_ns,0.010357
+cp_parser_eco,power_mw,59.1076
+cp_parser_eco,setup_slack_ns,0.010358
 cp_parser_eco,synth_cells,39247
 cp_parser_eco,timed_endpoints,27235
-cp_parser_eco,wire_length_um,599854
+cp_parser_eco,wire_length_um,599857
