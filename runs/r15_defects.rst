@@ -383,3 +383,81 @@ adds ``make revision-b-four-state`` to ``make revision-b``:
 The picture is run 35's final layout of revision A (flow/picture.tcl,
 halved), spare groups ringed in white. ``make release``, the views and the
 pin orders were not run on run 35.
+
+Run 36
+------
+
+Run 36 is one uninterrupted ``make signoff FLOW_THREADS=12
+SIGNOFF_FLAGS=--record`` of commit c9f293d in a clean clone, with the locked
+limits and testbench beside it, an empty home folder and nothing copied in
+(15:36 to 18:05, exit status 0). c9f293d differs from ccb2410 in the
+interface manual alone.
+
+.. code-block:: text
+
+   FLW-0501 place: setup WNS 7.6 ps, TNS 0.0 ps; hold WNS -4.0 ps, TNS -18.7 ps
+   FLW-0501 cts: setup WNS 5.7 ps, TNS 0.0 ps; hold WNS 10.0 ps
+   FLW-0501 global_route: setup WNS -152.4 ps, TNS -32702.1 ps; hold WNS 3.0 ps
+   FLW-0501 global_routed: setup WNS -18.7 ps, TNS -18.7 ps; hold WNS 9.4 ps
+   FLW-0501 routed: setup WNS -7.7 ps, TNS -13.9 ps; hold WNS 5.6 ps
+   FLW-0806 clock net clknet_2_1_0_clk reads 74.2 ps and its loads' middle lies on a memory; clkbuf_2_1_0_clk moves to (93.8, 87.3) and a copy of it for 2 of its 4 loads to (50.7, 87.6)
+   FLW-0805 268 port registers over 50.0 ps after the mean arrival of 382.3 ps, 14 clock buffers bypassed
+   FLW-0501 eco_clock: setup WNS -12.1 ps, TNS -18.0 ps; hold WNS 6.8 ps
+   FLW-0601 119 nets rerouted after repair
+   FLW-0602 0 router markers after the ECO's routing
+   FLW-0501 final: setup WNS 10.4 ps, TNS 0.0 ps; hold WNS 7.0 ps
+   SIGNOFF PASS cp_parser: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SCAN-SHIFT PASS
+   CLOCK-SLEW PASS   (worst 55.1 ps at SS at clkbuf_2_1_0_clk_split/A, 0 of 7397 pins over)
+   PASS scan chains: lengths 692 693 692 693 692 693 692 693 101, 5641 of 5641 scan flops stitched
+   floorplan check: 0 failures
+   FOUR-STATE PASS: no unknown control output in 600 clk cycles after reset
+   revision B:
+   FLW-0714 scan chain regs.base_low\[5\]$_SDFFE_PN0P_ -> new flop -> regs.base_low\[8\]$_SDFFE_PN0P_
+   FLW-0721 revision B: 0 cells added, 0 removed, 0 resized, 0 moved, 7 spares used
+   FLW-0720 0 router markers after routing the revision B nets (1 routing attempts)
+   FLW-0743 header loop offset, setup at the slow corner: slack 50.1 ps
+   FLW-0501 final: setup WNS 10.4 ps, TNS 0.0 ps; hold WNS 7.0 ps, TNS 0.0 ps
+   ECO-COUNT PASS
+   SCAN-SHIFT PASS
+   CLOCK-SLEW PASS
+   PASS scan chains: lengths 692 693 692 693 692 693 693 693 101, 5642 of 5642 scan flops stitched
+   floorplan check: 0 failures
+   SIGNOFF PASS cp_parser_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   make signoff exit status 0
+
+Every figure of both sign-off reports equals run 35's (the report
+``figures`` differ only in the bench's wall-clock time), and the recorded
+runs/signoff.csv is the same file. The final layout picture is the same,
+pixel for pixel, as run 35's (r15_run35_final.png). The four-state
+simulation of revision B is not part of c9f293d's ``make revision-b``; it
+ran after ``make signoff`` in the same clone with commit 792222f, which adds
+it (``make revision-b-four-state``).
+
+Release, views and pin orders
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the same clone and build, on c9f293d:
+
+.. code-block:: text
+
+   make release-a:  SIGNOFF PASS cp_parser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   make release-b:  SIGNOFF PASS cp_parser_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   make release exit status 0
+
+signoff/pending was empty. ``make views`` on revision A's final layout
+wrote the GDS, LEF, netlist, SPEF, SDC per mode and Liberty at SS, TT and
+FF (one corner a session), and its read-back checks passed. ``make
+pin-order`` wrote doc/pin_order_rb.csv (100 ``rb_`` pins on the east edge)
+and doc/pin_order_me.csv (267 ``me_`` pins on the south edge), and the
+clone's files stayed equal to the committed ones. The same two targets with
+``FLOW_OUT=build/revision_b/flow`` (792222f, whose view rules are
+c9f293d's) did the same on revision B's final layout: 19 read-back checks
+passed, and the pin orders equal the committed files. On run 35's build, ``make
+release`` (both revisions), and the views and pin orders of revision A,
+passed in the same way.
+
+The three mends were laid out by a new run of revision A (runs 34 to 36),
+so no ECO or metal patch on run 30's database was written, and none is
+kept. Revision B's patch, eco/revision_b.patch, applies to the mended
+sources unchanged.

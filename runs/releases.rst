@@ -9,6 +9,32 @@ grade, judged by signoff/cp_parser_1ghz.toml against the locked limits in
 signoff/cp_parser_1ghz.limits.toml. It is in progress and not yet built or
 signed off. Revision B at 1.0 GHz is not part of it.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is commit c9f293d (run 36, r15_defects.rst). It is release
+1.3 with three defects mended: a disabled context is stopped inside a
+packet and its new ring never feeds the cut packet, register writes leave
+within 8 cycles of their line's earliest read slot, and the 1.0 GHz grade's
+shift mode takes its crossing bound from the speed-grade table. Revision
+B's register joins a shortest scan chain, and the clock round runs on the
+routed layout with a split of the clock net that straddled queue 1's
+memory.
+
+One uninterrupted ``make signoff FLOW_THREADS=12 SIGNOFF_FLAGS=--record``
+of that commit in a clean clone, with the locked limits and testbench
+beside it and nothing copied in, exited with status 0: SIGNOFF PASS for
+``cp_parser`` (28 checks passed, setup +10.4 ps, hold +7.0 ps, 59.2 mW)
+and for ``cp_parser_eco`` (28 checks passed, 0 cells added or moved), and
+every project script passed on both revisions (revision B's four-state
+simulation by ``make revision-b-four-state`` of 792222f in the same clone).
+``make release`` on that build gave SIGNOFF PASS for both configurations
+(29 checks passed each) with signoff/pending empty. ``make views`` wrote
+and read back the hand-off views of each revision, and ``make pin-order``
+on each gave the committed pin orders. The commits after c9f293d add revision B's four-state target,
+the run's record and documents, and runs/signoff.csv holds the figures that
+run 36 recorded.
+
 Release 1.3
 -----------
 

@@ -405,3 +405,14 @@ DRC counts stay empty until routing is reached.
      - router 0; signoff drc passes
      - 6,453 of cells in sign-off (58.6%), 57.4 of them spares
      - r15_defects.rst
+   * - 36
+     - c9f293d
+     - 3
+     - release 1.3.1: one uninterrupted make signoff of one commit in a clean clone; both revisions sign off, every project script passes, make release passes on both; every figure equals run 35's
+     - +10.4 final (-7.7 routed, -18.7 at global route as written)
+     - 0
+     - +7.0
+     - 0
+     - router 0; signoff drc passes
+     - 6,453 of cells in sign-off (58.6%), 57.4 of them spares
+     - r15_defects.rst
