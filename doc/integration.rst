@@ -129,11 +129,11 @@ M8     horizontal  7 each   x = 2.052 to 210.708 um, ``VSS`` at y = 3.345 um,
 
 The chip grid connects to the M9 straps. The static IR drop is required to
 stay within 3% of the supply on each rail. The last measured figures are
-1.35% on VDD (9.46 mV) and 1.26% on VSS (8.79 mV) with the supply fed at the
-M9 pins (run 30 of the run records, release 1.3, revision A; revision B
-read 1.37% and 1.27%, and release 1.2 2.11% and 1.99% before the memories'
+1.34% on VDD (9.41 mV) and 1.25% on VSS (8.76 mV) with the supply fed at the
+M9 pins (run 36 of the run records, release 1.3.1, revision A; revision B
+read 1.36% and 1.27%, and release 1.2 2.11% and 1.99% before the memories'
 clocks were gated), so the block takes
-1.35% of the supply between its M9 pins and its cells, and the chip grid's own drop to those pins comes on
+1.34% of the supply between its M9 pins and its cells, and the chip grid's own drop to those pins comes on
 top. A chip grid that reaches
 only some of the M9 straps raises the block's share.
 
@@ -144,8 +144,8 @@ The views of a revision are written into ``views/`` of that revision's flow
 folder by ``make views FLOW_OUT=<flow folder>``, which takes the final layout
 as it stands and reads every view back before it finishes. The corner in a
 file name is ``ss``, ``tt`` or ``ff``, and the mode is ``func`` or ``shift``.
-The views of release 1.3 are those written from run 30's final layouts of
-both revisions (run records, run 30), whose read-back checks passed; they
+The views of release 1.3.1 are those written from run 36's final layouts of
+both revisions (run records, run 36), whose read-back checks passed; they
 are built from the checkout and not kept in it. Revision B differs from
 revision A in metal and vias below M8 only, so both have the same cells in
 the same places, the same pins and the same LEF abstract.
@@ -198,10 +198,10 @@ estimates:
 * the memory timing in every corner's Liberty model, that is every arc whose
   path starts or ends at a memory pin. The block's sign-off covers the
   memories with a 10% derate, which the models do not carry.
-* the memory power, 48.6 mW of the 59.2 mW total of revision A in run 30,
-  release 1.3 (revision B: 59.1 mW), and with it the static IR drop. Of the
-  48.6 mW, 42.0 mW is the fixed figure per memory that the limits add, and
-  4.8 mW is the clock pins in the cycles in which each memory's clock gate
+* the memory power, 48.4 mW of the 59.2 mW total of revision A in run 36,
+  release 1.3.1 (revision B: 59.1 mW), and with it the static IR drop. Of the
+  48.4 mW, 42.0 mW is the fixed figure per memory that the limits add, and
+  4.7 mW is the clock pins in the cycles in which each memory's clock gate
   is open.
 
 Revisions
